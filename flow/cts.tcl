@@ -175,18 +175,36 @@ proc best_net {nets target limit x y exclude reach} {
 # PORT REGISTER BALANCE
 # The gated branches of the tree come out tens of ps apart, while the port
 # registers must arrive within 30 ps of the register mean. Each round moves
-# the branches that hold port registers: a late branch takes its clock gate's
-# input from an earlier net of the free tree, an early one gets a delay cell
-# ahead of its gate, and within a branch an early leaf buffer gets a delay
-# cell of its own. New taps lie within 100 um, and never on the weak clock
-# gates or delay cells. The smallest delay cell adds about 22 ps, so a leaf
-# within 18 ps is left alone, and each round measures again.
-set port_pins [port_register_pins]
+# what holds port registers: a late branch takes its clock gate's input from
+# an earlier net of the free tree, an early one gets a delay cell ahead of
+# its gate, and within a branch an early leaf buffer gets a delay cell of its
+# own, while a late leaf of the free tree takes an earlier net. A buffer that
+# also drives other buffers stays as it is, and its port registers move
+# instead, so the rest of the tree keeps its balance. New taps lie within
+# 100 um, and never on the weak clock gates or the delay cells. The smallest
+# delay cell adds about 22 ps, so anything within 18 ps stays, and each round
+# measures again.
+set port_pins {}
+foreach name [port_register_pins] {
+  dict set port_pins $name 1
+}
 set dbu [$block getDbUnitsPerMicron]
 
 proc delay_cell {delay} {
   set size [expr {$delay < 30 ? 1 : $delay < 42 ? 2 : $delay < 55 ? 3 : 4}]
   return HB${size}xp67_ASAP7_75t_L
+}
+
+# True when the net drives register clock pins only.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set delay_index 0
@@ -200,29 +218,29 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     set mean($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
   }
-
   set free [free_nets ss]
   set domains {}
   foreach entry [clock_tree_nets] {
     dict set domains {*}$entry
   }
 
-  # Port register offsets by leaf buffer, and leaf buffers by branch.
-  set leaves {}
+  # Port register offsets by clock net, and the nets by branch.
+  set nets {}
+  set worst 0.0
   dict for {pin corners} $latencies {
-    if {[get_full_name $pin] ni $port_pins} continue
-    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    dict lappend leaves $leaf [list [expr {[dict get $corners ss] * 1e12 - $mean(ss)}] \
-      [expr {[dict get $corners ff] * 1e12 - $mean(ff)}]]
+    if {![dict exists $port_pins [get_full_name $pin]]} continue
+    set late [expr {[dict get $corners ss] * 1e12 - $mean(ss)}]
+    set late_fast [expr {[dict get $corners ff] * 1e12 - $mean(ff)}]
+    set worst [expr {max($worst, abs($late), abs($late_fast))}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $domains [$iterm getNet]]} continue
+    dict lappend nets [$iterm getNet] [list $iterm $late $late_fast]
   }
   set branches {}
-  set worst 0.0
-  dict for {leaf offsets} $leaves {
-    set late [tcl::mathop::/ [tcl::mathop::+ {*}[lmap offset $offsets {lindex $offset 0}]] [llength $offsets]]
-    set late_fast [tcl::mathop::/ [tcl::mathop::+ {*}[lmap offset $offsets {lindex $offset 1}]] [llength $offsets]]
-    set worst [expr {max($worst, abs($late), abs($late_fast))}]
-    if {![dict exists $domains [$leaf getNet]]} continue
-    dict lappend branches [dict get $domains [$leaf getNet]] [list $leaf $late $late_fast]
+  dict for {net sinks} $nets {
+    set late [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] [llength $sinks]]
+    set late_fast [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] [llength $sinks]]
+    dict lappend branches [dict get $domains $net] [list $net $late $late_fast [lmap sink $sinks {lindex $sink 0}]]
   }
 
   # Every change is decided before any is made, because the timer must not
@@ -231,63 +249,74 @@ for {set round 1} {$round <= 6} {incr round} {
   dict for {domain members} $branches {
     set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
     if {$domain ne "" && ($latest > 18.0 || $latest < -18.0)} {
-      set input [[$block findInst $domain] findITerm CLK]
+      set gate [$block findInst $domain]
+      set input [$gate findITerm CLK]
       if {[dict get $domains [$input getNet]] ne ""} continue
-      lassign [[$block findInst $domain] getLocation] x y
+      lassign [$gate getLocation] x y
       if {$latest > 18.0} {
         set current [net_arrival [$input getNet] ss]
-        lappend changes [list move $input [expr {$current - $latest + 8.0}] $x $y $current]
+        lappend changes [list move [list $input] [expr {$current - $latest + 8.0}] $x $y $current 100.0]
       } else {
-        lappend changes [list delay $input [delay_cell [expr {-$latest - 8.0}]] $x $y]
+        lappend changes [list delay [list $input] [delay_cell [expr {-$latest - 8.0}]] $x $y]
       }
       continue
     }
     foreach member $members {
-      lassign $member leaf late late_fast
+      lassign $member net late late_fast sinks
       if {abs($late) <= 18.0 && abs($late_fast) <= 18.0} continue
-      set inst [$leaf getInst]
-      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-      lassign [$inst getLocation] x y
+      if {$late > 0 && $domain ne ""} continue
+      set driver [$net getFirstOutput]
+      if {[leaf_net $net]} {
+        set inst [$driver getInst]
+        set sinks [list [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]]
+        lassign [$inst getLocation] x y
+        set reach 100.0
+      } else {
+        lassign [[lindex $sinks 0] getAvgXY] found x y
+        set reach 50.0
+      }
       if {$late < 0} {
-        lappend changes [list delay $input [delay_cell [expr {-$late}]] $x $y]
-      } elseif {$domain eq ""} {
-        set current [net_arrival [$input getNet] ss]
-        lappend changes [list move $input [expr {$current - $late}] $x $y $current]
+        lappend changes [list delay $sinks [delay_cell [expr {-$late}]] $x $y]
+      } else {
+        set current [net_arrival [[lindex $sinks 0] getNet] ss]
+        lappend changes [list move $sinks [expr {$current - $late}] $x $y $current $reach]
       }
     }
   }
 
   set made 0
-  set missed {}
+  set missed 0
   foreach change $changes {
-    lassign $change kind input what x y current
+    lassign $change kind sinks what x y current reach
+    set net [[lindex $sinks 0] getNet]
     if {$kind eq "move"} {
-      set tap [best_net $free $what [expr {$current - 5.0}] $x $y [$input getNet] 100.0]
+      set tap [best_net $free $what [expr {$current - 5.0}] $x $y $net $reach]
       if {$tap eq ""} {
-        lappend missed [$input getName]
+        incr missed
         continue
       }
-      $input connect $tap
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $tap
+      }
     } else {
       incr delay_index
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $what] clock_delay_$delay_index]
-      set net [odb::dbNet_create $block clock_delay_$delay_index]
-      $net setSigType CLOCK
-      set driven [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $driven
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $what] clock_delay_$delay_index]
+      set output [odb::dbNet_create $block clock_delay_$delay_index]
+      $output setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
     }
     incr made
   }
-  puts [format "balance round %d: port registers up to %.1f ps from the mean, %d changes" \
-    $round $worst $made]
-  if {[llength $missed]} {
-    puts "  no earlier free net within 100 um for [join $missed {, }]"
-  }
+  puts [format "balance round %d: port registers up to %.1f ps from the mean, %d changes, %d without an earlier net" \
+    $round $worst $made $missed]
   if {$made == 0} break
 }
 detailed_placement

@@ -20,6 +20,19 @@ if {![design_is_routed -verbose]} {
 write_db $results/5_route.odb
 
 # CHECKS
+if {![file exists $reports/5_route_drc.rpt]} {
+  lappend failures "the router wrote no DRC report"
+} else {
+  set file [open $reports/5_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  puts "DRC markers after detailed routing: $markers"
+  if {$markers} {
+    lappend failures "$markers DRC markers"
+  }
+}
+report_wire_length -detailed_route -summary
+
 # Signal wires keep to M1 to M7 and leave the reserved M7 bands empty.
 lassign [reserved_layer_shapes] band_count in_bands above
 puts "M7 bands: $band_count, signal shapes inside them: $in_bands, on M8 or M9: $above"

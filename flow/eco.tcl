@@ -23,12 +23,11 @@ read_spef -corner ff $spef
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
-    $setup $hold $slew $capacitance $fanout]
-  return [expr {$setup < 0 || $hold < 0 || $slew || $capacitance || $fanout}]
+  tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set electrical [regexp -all {VIOLATED} $limits]
+  puts [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
+    $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical}]
 }
 
 puts "Before the ECO"
@@ -57,12 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Pin swaps are left out, since they change pins that the net check below
-# would see only through their nets.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 2 -skip_pin_swap
-repair_timing -hold -hold_margin 3 -skip_pin_swap
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 3
 
 # Cells that repair left alone are locked, so only new and resized cells
 # move in legalisation.

@@ -61,8 +61,11 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # REGIONS
-# East to west: the migration strip, then two macro groups of equal width,
-# then the lanes, which take what is left. A group is an A macro in MY, a
+# West to east: a strip for the force and position port registers, macro
+# group L, the lanes with the allocator and the step control, macro group R
+# and the migration strip. The lanes sit between the groups so that each lane
+# reaches the channels of both groups without crossing a macro column, and
+# only the port traffic crosses group L. A group is an A macro in MY, a
 # shared pin channel and the B macro of the same bank in R0, with a halo on
 # each outer side, so it is 2 x 2 + 2 x 33.25 + 20 = 90.5 um wide. The 20 um
 # channel holds the read and write multiplexers of its bank and the hold
@@ -71,21 +74,23 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
 set sram_master [[lindex $srams 0] getMaster]
 set macro_width [expr {double([$sram_master getWidth]) / $dbu}]
 set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
+set west_strip 12.0
 set east_strip 30.0
 set channel 20.0
 set halo 2.0
 set group_width [expr {2 * $halo + 2 * $macro_width + $channel}]
+set group_left_left [expr {$core_left + $west_strip}]
+set lanes_left [expr {$group_left_left + $group_width}]
 set east_left [expr {$core_right - $east_strip}]
 set group_right_left [expr {$east_left - $group_width}]
-set group_left_left [expr {$group_right_left - $group_width}]
-set west_width [expr {$group_left_left - $core_left}]
+set lanes_width [expr {$group_right_left - $lanes_left}]
 set north_y [expr {$core_top - $macro_height}]
 set south_y $core_bottom
 set band_bottom [expr {$south_y + $macro_height}]
 set band_top $north_y
-puts [format "west region %.2f um, group %.2f um, middle band %.2f um" \
-  $west_width $group_width [expr {$band_top - $band_bottom}]]
-if {$west_width < 60.0 || $band_top - $band_bottom < 12.0} {
+puts [format "west strip %.2f um, group %.2f um, lane region %.2f um, middle band %.2f um" \
+  $west_strip $group_width $lanes_width [expr {$band_top - $band_bottom}]]
+if {$lanes_width < 60.0 || $band_top - $band_bottom < 12.0} {
   error "the outline leaves too little room beside the macro groups"
 }
 
@@ -227,9 +232,9 @@ set east_middle [expr {($core_bottom + $core_top) / 2.0}]
 spread $migration_out M4 east $east_middle $core_top
 spread [lreverse $migration_in] M4 east $core_bottom $east_middle
 
-# South: the ring and the energy ports under the west region, the core clock
-# at the foot of channel L with its reset and the scan enable beside it, and
-# the core scan chains spread east of it.
+# South: the clock in the middle of the lane region, with its reset and the
+# scan enable beside it. The ring and the energy ports lie west of it, under
+# the step control, and the core scan chains spread east of it.
 set ring_pins {}
 foreach base {cfg_in_frame cfg_in_data cfg_rst_n cfg_clk cfg_out_frame cfg_out_data} {
   lappend ring_pins {*}[bits $base]
@@ -239,11 +244,13 @@ set energy_pins {}
 foreach base {energy_sum_valid energy_sum energy_partial_valid energy_partial} {
   lappend energy_pins {*}[bits $base]
 }
-set ring_span [expr {$west_width * [llength $ring_pins] / ([llength $ring_pins] + [llength $energy_pins])}]
-spread $ring_pins M5 south $core_left [expr {$core_left + $ring_span}]
-spread $energy_pins M5 south [expr {$core_left + $ring_span}] $group_left_left
+set clock_x [expr {$lanes_left + $lanes_width / 2.0}]
+set south_left [expr {$lanes_left + 1.0}]
+set south_right [expr {$clock_x - 4.0}]
+set ring_span [expr {($south_right - $south_left) * [llength $ring_pins] / ([llength $ring_pins] + [llength $energy_pins])}]
+spread $ring_pins M5 south $south_left [expr {$south_left + $ring_span}]
+spread $energy_pins M5 south [expr {$south_left + $ring_span}] $south_right
 
-set clock_x [expr {$group_left_left + $halo + $macro_width + $channel / 2.0}]
 spread {scan_en rst_n clk} M5 south [expr {$clock_x - 4.0}] [expr {$clock_x + 2.0}]
 set scan_pins {}
 foreach chain {0 1 2 3 4 5 6 7} {

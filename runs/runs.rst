@@ -73,24 +73,6 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0.10
      - not run
      - 34,222
-   * - cts-01
-     - place-01 database, uncommitted back-end flow
-     - clock tree (reports stopped)
-     - -1.9
-     - -0.002
-     - +12.0 (FF)
-     - not routed
-     - not routed
-     - 12,899 (35,243 with SRAM)
-   * - grt-01
-     - cts-01 database, uncommitted back-end flow
-     - global route (overflow, GRT-0229)
-     - 
-     - 
-     - 
-     - 6,544 horizontal, x = 160 to 240 um
-     - not routed
-     - 12,899 (35,243 with SRAM)
    * - :doc:`place-04 <place-04>`
      - a90eed9
      - detailed placement
@@ -100,3 +82,39 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0.10
      - not run
      - 34,228
+   * - :doc:`cts-01 <cts-01>`
+     - place-01 database, flow uncommitted
+     - clock tree, reports stopped
+     - -1.9
+     - -2
+     - +12.0
+     - not run
+     - not run
+     - 35,243
+   * - :doc:`grt-01 <grt-01>`
+     - cts-01 database, flow uncommitted
+     - global route, overflow (GRT-0229)
+     - not run
+     - not run
+     - not run
+     - 6,544
+     - not run
+     - 35,243
+   * - :doc:`cts-02 <cts-02>`
+     - place-04 database, flow uncommitted
+     - clock tree
+     - -97.4
+     - -6782
+     - -46.2
+     - not run
+     - not run
+     - 35,410
+   * - :doc:`cts-03 <cts-03>`
+     - place-04 database, flow uncommitted
+     - clock tree
+     - -31.3
+     - -429
+     - +10.8
+     - not run
+     - not run
+     - 35,403

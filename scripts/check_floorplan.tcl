@@ -217,31 +217,30 @@ group pins {
 }
 
 # CLOCK PIN
-# Group L holds banks 0 and 1. Its channel lies between the A macros (MY)
-# and the B macros (R0).
+# Group L holds banks 0 and 1 and group R banks 2 and 3. The clock enters
+# in the lane region between them.
 group clock_pin {
-  set channel_left ""
-  set channel_right ""
+  set region_left ""
+  set region_right ""
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [plain [$inst getName]]
     if {![regexp {\[(\d)\].*buffer_([ab])} $name -> bank letter]} {
       error "no bank and buffer in $name"
     }
-    if {$bank > 1} continue
     lassign [box $inst] x1 y1 x2 y2
-    if {$letter eq "a"} {
-      set channel_left [expr {$channel_left eq "" ? $x2 : max($channel_left, $x2)}]
+    if {$bank < 2} {
+      set region_left [expr {$region_left eq "" ? $x2 : max($region_left, $x2)}]
     } else {
-      set channel_right [expr {$channel_right eq "" ? $x1 : min($channel_right, $x1)}]
+      set region_right [expr {$region_right eq "" ? $x1 : min($region_right, $x1)}]
     }
   }
   set clock_box [box [lindex [[$block findBTerm clk] getBPins] 0]]
   lassign $clock_box x1 y1 x2 y2
   set centre [expr {($x1 + $x2) / 2}]
-  item "clock pin" [expr {$y1 == [lindex $die 1] && $centre > $channel_left && $centre < $channel_right}] \
-    [format "clk at x %.3f y %.3f um, channel L from %.3f to %.3f um" \
-      [um $centre] [um $y1] [um $channel_left] [um $channel_right]]
+  item "clock pin" [expr {$y1 == [lindex $die 1] && $centre > $region_left && $centre < $region_right}] \
+    [format "clk at x %.3f y %.3f um, lane region from %.3f to %.3f um" \
+      [um $centre] [um $y1] [um $region_left] [um $region_right]]
 }
 
 # ROUTING LAYERS

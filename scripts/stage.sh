@@ -32,7 +32,9 @@ done
 # A stage is redone when its settings or the content of an input change,
 # whatever the files' dates.
 stamp=$RESULTS/$name.stamp
-hash=$( { printf '%s\n' "$settings"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
+# Paths inside the checkout are hashed relative to it, so that a second
+# checkout of the same commit finds its stages up to date.
+hash=$( { printf '%s\n' "$settings"; sha256sum "${inputs[@]}" | sed "s|$PWD/||"; } | sha256sum | cut -d' ' -f1)
 
 if [[ -f $stamp && -f $output && $(cat "$stamp") == "$hash" ]]; then
   echo "$name: up to date"
