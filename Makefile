@@ -62,3 +62,4 @@ clean:
 
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/backend.mk
