@@ -99,7 +99,8 @@ runs by their ``+test`` name).
      - A clock pin at x = 100 um on the south edge reaches the north-east port
        registers over about 390 um of trunk, and the port registers at three
        edges cannot stay within 30 ps of the mean arrival.
-     - The clock pin moves to the foot of channel L, near the middle of the die,
+     - The clock pin moves near the middle of the die (to the foot of channel L,
+       then to the middle of the lane region by F1),
        and the tree is balanced for the port registers. An early branch for
        them was rejected, because it would break the 30 ps bound.
      - The clock tree report, and the clock and port skew items of
@@ -150,3 +151,16 @@ runs by their ``+test`` name).
      - Transfers run only from the lanes' drain until ``energy_sum``. The one in
        flight completes before the thermostat and prefetch start.
      - ``boundary``, ``ring``
+   * - F1
+     - high
+     - Global route of the first floorplan (run grt-01) overflowed over the
+       macro columns. The lanes sat at the west edge, so their reads and writes
+       of group R and the migration records crossed both columns, where only
+       M6 and the middle band run east-west (about 2,550 nets at the cut
+       between the groups).
+     - The lanes sit between group L and group R, with a 12 um strip for the
+       force and position port registers west of group L. A column is crossed
+       by the port traffic and its own channel's buses only. The clock pin
+       moves to the middle of the lane region.
+     - Global route of the run on the new floorplan, and the clock pin item of
+       the floorplan check

@@ -474,22 +474,24 @@ from the outline.
 The macros keep their R0 and MY orientations, because their 523 signal pins lie
 on one M4 edge. The columns run from west to east:
 
-- West region. Lane 0 sits in the north half and lane 1 in the south half, each
-  next to its force and position pins. The step control, thermostat, energy
-  accumulator and ring logic sit in a strip along the south edge, under their
-  pins. This region takes the width that the other columns leave.
+- West strip, 12 um. The force and position port registers, next to their
+  pins.
 - Group L. A shared pin channel of about 20 um has the A macro of a bank in MY on
   its west side and the B macro of the same bank in R0 on its east side, and
   both face the channel. Bank 0 is north and bank 1 south.
+- Lane region. Lane 0 sits in the north half and lane 1 in the south half, with
+  the slot allocator and the write staging in the middle band. The step
+  control, thermostat, energy accumulator and ring logic sit in a strip along
+  the south edge, under their pins. This region takes the width that the
+  other columns leave.
 - Group R. The same arrangement for bank 2 (north) and bank 3 (south).
 - East strip, 30 um. The migration-in queue and the migration-out staging, next
   to their pins.
 
 North macros are flush with the north core edge and south macros with the south
-edge. The macros have 2 um halos on their non-pin sides. The band between the
-north and south macros carries the east-west buses and, at its west end, the
-slot allocator beside the claim stages of the lanes. Lane 0 reads banks 0 and
-2, both north, and lane 1 reads banks 1 and 3, both south.
+edge. The macros have 2 um halos on their non-pin sides. Lane 0 reads banks 0
+and 2, both north, and lane 1 reads banks 1 and 3, both south, so each lane
+reaches one channel on each side without crossing a macro column.
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +512,10 @@ slot allocator beside the claim stages of the lanes. Lane 0 reads banks 0 and
      - 2 x 33.25 + 20 + 2 x 2 (outer halos)
      - 90.5 um
      - 90.5 um
-   * - west region
-     - ``W`` - 2 x 90.5 - 30
-     - 94.6 um
-     - 76.9 um
+   * - lane region
+     - ``W`` - 12 - 2 x 90.5 - 30
+     - 82.6 um
+     - 64.9 um
    * - middle band
      - ``H - 2 * 84``
      - 23.0 um
@@ -524,24 +526,29 @@ take 12 um as the narrowest band that still holds the allocator and the
 east-west buses. The floorplan therefore closes for any cell area from about
 4,600 um2 up.
 
-At the cut just east of the lanes about 1,600 signals cross: four read buses,
-two write sources, the emigrant record and the arrival beat. Over the macros
-only M6 runs east-west. Its 64 nm pitch gives about 2,980 tracks over the height,
-before the M6 power straps take their share, and the band adds about 480 M4
-tracks. The crossing needs a little under half of them. This cut is the first
+The first floorplan had the lanes at the west edge, and both macro columns
+between them and group R and the migration strip. Its global route overflowed
+over the columns, where only M6 and the middle band run east-west: about 2,550
+nets crossed the cut between the groups. With the lanes between the groups,
+group L is crossed by the force and position traffic (about 530 signals) and by
+its own channel's read and write buses (about 850), and group R by its
+channel's buses and the two migration records (about 1,300). Over a macro M6
+offers about 1,300 tracks in its 84 um height before the power straps take
+their share, and the band adds M2, M4 and M6. This cut is the first
 congestion check at global route. In the channels the vertical layers are M3,
 M5 and the two thirds of M7 that are not reserved.
 
 Pin density is low. The west edge carries 538 signal pins on 191 um, one per
 0.36 um or about seven M4 tracks. The east edge carries 432 on the same length
-and the south edge 171 on 306 um.
+and the south edge 171, which lie under the lane region and, for the core scan
+chains, east of the clock pin.
 
 Clock tree
 ----------
 
-The clock pin sits on the south edge at the foot of channel L, near the middle
-of the die. The trunk runs up the channel to the middle band and branches from
-there. Port budgets count from the mean clock arrival at the registers, and the
+The clock pin sits on the south edge in the middle of the lane region, near the
+middle of the die. The trunk runs north through the lane region to the middle
+band and branches from there. Port budgets count from the mean clock arrival at the registers, and the
 insertion delay cancels. The port registers at the west, east and south edges
 must each arrive within 30 ps of that mean. We balance the tree to meet this
 bound and give the port registers no early branch, which would break it. The
