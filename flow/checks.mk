@@ -5,7 +5,6 @@ CHECK_THREADS ?= 4
 FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
 PLACED_DB ?= $(RESULTS)/3_1_global_place.odb
 TARGETS_DB ?= $(RESULTS)/6_final.odb
-TARGETS_FINAL ?= $(if $(filter %/6_final.odb,$(TARGETS_DB)),1,0)
 SCAN_DB ?= $(RESULTS)/6_final.odb
 SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x256.v
 
@@ -16,10 +15,10 @@ checks: check_floorplan check_targets scan_shift reset_x
 check_floorplan:
 	FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Items that a database before routing cannot show are listed as not judged,
-# and fail only on the final database.
+# On a database before routing, the items that need wires are listed as not
+# judged, and the check fails.
 check_targets:
-	TARGETS_DB=$(TARGETS_DB) TARGETS_FINAL=$(TARGETS_FINAL) TARGETS_REPORTS=$(CHECKS)/targets \
+	TARGETS_DB=$(TARGETS_DB) TARGETS_REPORTS=$(CHECKS)/targets \
 	  THREADS=$(CHECK_THREADS) openroad -no_init -exit scripts/check_targets.tcl
 
 scan_shift:

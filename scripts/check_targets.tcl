@@ -1,22 +1,19 @@
 source [file join [file dirname [info script]] checks_common.tcl]
 
 set database $::env(TARGETS_DB)
-set final [expr {[info exists ::env(TARGETS_FINAL)] && $::env(TARGETS_FINAL)}]
 set output $::env(TARGETS_REPORTS)
 set sync_list [expr {[info exists ::env(SYNC_LIST)] ? $::env(SYNC_LIST) : "$::env(RESULTS)/1_synth.sync"}]
 file mkdir $output
-puts "database $database[expr {$final ? " (final run: items not judged fail)" : ""}]"
+puts "database $database"
 
+# An item that this database cannot show fails like a miss.
 proc finish {} {
-  if {$::final && $::unjudged} {
-    puts "targets check: $::unjudged items not judged in the final run"
-    incr ::failures $::unjudged
-  }
-  if {$::failures} {
-    puts "targets check: FAILED, $::failures items"
+  set total [expr {$::failures + $::unjudged}]
+  if {$total} {
+    puts "targets check: FAILED, $::failures items missed, $::unjudged items not judged"
     exit 1
   }
-  puts "targets check: passed[expr {$::unjudged ? ", $::unjudged items not judged at this stage" : ""}]"
+  puts "targets check: passed"
   exit 0
 }
 
@@ -65,20 +62,16 @@ if {$unplaced} {
 }
 
 # PARASITICS
-# A routed block reads the SPEF that the flow wrote beside it, or else is
-# extracted here with the platform's rules. Before routing the wires are
-# estimated from placement.
+# A routed block is timed with the SPEF that the flow extracted beside it.
+# Before routing the wires are estimated from placement.
 set parasitics ""
 group parasitics {
   set ::clock_tree_built $tree_built
   source $::env(SDC)
   if {$routed_nets} {
-    set spef [file rootname $database].spef
+    set spef [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : "[file rootname $database].spef"}]
     if {![file exists $spef]} {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-      set spef $output/targets.spef
-      write_spef $spef
+      error "$spef does not exist"
     }
     foreach corner {ss ff} {
       read_spef -corner $corner $spef
@@ -86,7 +79,7 @@ group parasitics {
     set parasitics "extracted ([file tail $spef])"
   } else {
     estimate_parasitics -placement
-    set parasitics estimated
+    set parasitics "estimated from placement"
   }
   puts "parasitics: $parasitics"
 }
@@ -382,65 +375,7 @@ if {!$routed_nets} {
   }
 }
 
-# PORT CLOCK ARRIVAL
-# Each register on a port path must see its clock within 30 ps of the mean
-# arrival over all registers of that clock, at both corners.
-if {!$tree_built} {
-  not_judged "port clock arrival" "the clock tree is not built"
-} else {
-  group port_clock_arrival {
-    if {$parasitics eq ""} {
-      error "no parasitics"
-    }
-    set groups {
-      clk     west  {force_* pos_*}
-      clk     east  {mig_in_* mig_out_*}
-      clk     south {energy_*}
-      cfg_clk south {cfg_in_* cfg_out_*}
-    }
-    foreach {clock edge patterns} $groups {
-      lassign [::clock_arrival::measure $clock] name latencies means
-      if {![dict size $means]} {
-        error "no propagated arrival for $clock"
-      }
-      set arrivals {}
-      dict for {pin corners} $latencies {
-        dict set arrivals [get_full_name $pin] $corners
-      }
-      set registers {}
-      # Clock gate enables end port paths too, but a gate is no register.
-      set ends [concat \
-        [get_fanout -from [get_ports $patterns -filter "direction == input"] -endpoints_only -flat] \
-        [get_fanin -to [get_ports $patterns -filter "direction == output"] -startpoints_only -flat]]
-      foreach pin $ends {
-        if {[$pin is_top_level_port] || [string match ICG* [get_property [$pin instance] ref_name]]} continue
-        dict set registers [get_full_name [$pin instance]] 1
-      }
-      set worst 0.0
-      set worst_name ""
-      set measured 0
-      set missing {}
-      foreach register [dict keys $registers] {
-        set clock_pin $register/CLK
-        if {![dict exists $arrivals $clock_pin]} {
-          lappend missing $register
-          continue
-        }
-        incr measured
-        dict for {corner time} [dict get $arrivals $clock_pin] {
-          set offset [expr {abs($time - [dict get $means $corner])}]
-          if {$offset > $worst} {
-            set worst $offset
-            set worst_name "$register at $corner"
-          }
-        }
-      }
-      item "port clock $clock $edge" [expr {$measured && ![llength $missing] && $worst <= 30e-12}] \
-        [format "%d of %d port registers, worst %.1f ps from the mean (%s), at most 30%s" \
-          $measured [dict size $registers] [expr {$worst * 1e12}] $worst_name \
-          [expr {[llength $missing] ? ", no clock arrival at [join $missing {, }]" : ""}]]
-    }
-  }
-}
+# The port registers' clock arrival against the mean is the command's own
+# clocks item, so it is not judged here.
 
 finish
