@@ -156,6 +156,26 @@ tapcell -distance 25 \
   -halo_width_x 0 -halo_width_y $halo \
   -row_min_width [expr {2 * $halo + 1.0}]
 
+# A tap that lands in a halo blockage sits next to the end cap of its row,
+# which is the same cell, so it is removed. The detailed placer would reject it.
+set halos [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set stray_taps {}
+foreach inst [$block getInsts] {
+  if {![string match TAP_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach halo_box $halos {
+    if {[$box xMin] < [$halo_box xMax] && [$halo_box xMin] < [$box xMax] &&
+        [$box yMin] < [$halo_box yMax] && [$halo_box yMin] < [$box yMax]} {
+      lappend stray_taps $inst
+      break
+    }
+  }
+}
+foreach inst $stray_taps {
+  odb::dbInst_destroy $inst
+}
+puts "taps removed from halos: [llength $stray_taps]"
+
 # PINS
 # A port bit belongs to channel c of n when it lies in the c-th n-th of the bus.
 set ports {}
