@@ -46,7 +46,7 @@ eco: route
 
 finish: eco
 	@$(STAGE) 6_final $(RESULTS)/6_final.gds "$(BACKEND_SETTINGS)" \
-	  $(RESULTS)/eco/5_route.odb $(SETUP) flow/finish.tcl flow/stream.py \
+	  $(RESULTS)/eco/5_route.odb $(CONSTRAINTS) $(SETUP) flow/finish.tcl flow/stream.py \
 	  -- sh -c "$(OPENROAD) flow/finish.tcl && $(STREAM)"
 
 views: finish

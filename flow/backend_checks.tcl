@@ -226,3 +226,91 @@ proc reserved_layer_shapes {} {
   }
   return [list [llength $bands] $in_bands $above]
 }
+
+# STAGE CHECKS
+
+# Runs one check and writes its line to the log and to the open checks file.
+# The script returns {met|missed value}. A check whose script fails is
+# written as not run, with the first line of its error.
+proc stage_check {file name script} {
+  if {[catch {uplevel 1 $script} result]} {
+    set status "not run"
+    set value [lindex [split $result "\n"] 0]
+  } else {
+    lassign $result status value
+  }
+  dict incr ::check_counts $status
+  set line [format "%-30s %-8s %s" $name $status $value]
+  puts $line
+  puts $file $line
+}
+
+proc check_summary {file} {
+  set line "checks:"
+  foreach status {met missed "not run"} {
+    set count 0
+    if {[dict exists $::check_counts $status]} {
+      set count [dict get $::check_counts $status]
+    }
+    append line " $count $status,"
+  }
+  set line [string trimright $line ,]
+  puts $line
+  puts $file $line
+}
+
+# Router markers, counted by the router and listed in its report.
+proc router_markers {report} {
+  set count [detailed_route_num_drvs]
+  if {$count && ![file exists $report]} {
+    error "$count markers, but the router wrote no report of them"
+  }
+  return $count
+}
+
+# Layers of the technology LEF that carry an antenna rule.
+proc antenna_rule_layers {} {
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      lappend layers [$layer getName]
+    }
+  }
+  return $layers
+}
+
+# The checks of every routed database.
+proc routed_checks {file drc_report} {
+  stage_check $file "router markers" {
+    set markers [router_markers $drc_report]
+    list [expr {$markers ? "missed" : "met"}] $markers
+  }
+  stage_check $file "signals in reserved metal" {
+    lassign [reserved_layer_shapes] band_count in_bands above
+    if {$band_count == 0} {
+      error "no M7 band in the database"
+    }
+    list [expr {$in_bands || $above ? "missed" : "met"}] \
+      "$in_bands in $band_count M7 bands, $above on M8 or M9"
+  }
+  stage_check $file "antenna" {
+    if {![llength [antenna_rule_layers]]} {
+      error "no layer of the technology LEF has an antenna rule"
+    }
+    set count [check_antennas]
+    list [expr {$count ? "missed" : "met"}] "$count nets"
+  }
+  stage_check $file "setup at ss (ps)" {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    list [expr {$slack < 0 ? "missed" : "met"}] [format %.1f $slack]
+  }
+  stage_check $file "hold at ff (ps)" {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    list [expr {$slack < 0 ? "missed" : "met"}] [format %.1f $slack]
+  }
+  stage_check $file "slew, load and fanout limits" {
+    tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set count [regexp -all {VIOLATED} $limits]
+    list [expr {$count ? "missed" : "met"}] "$count pins"
+  }
+}

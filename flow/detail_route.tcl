@@ -4,51 +4,33 @@ source $::env(FLOW_DIR)/backend_checks.tcl
 set ::clock_tree_built 1
 source $::env(SDC)
 set block [ord::get_db_block]
-set failures {}
 
 # DETAILED ROUTE
-# The guides come from the checkpoint. M8 and M9 stay free for the mesh.
-set_routing_layers -signal M1-M7 -clock M1-M7
-detailed_route \
-  -output_drc $reports/5_route_drc.rpt \
-  -output_maze $results/5_route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed -verbose]} {
-  lappend failures "the design has unrouted nets"
-}
-
+# The guides come from the checkpoint. Wires run on M2 to M7, as in global
+# routing, and reach the M1 pins by vias. M8 and M9 stay free for the mesh.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $results/5_route.odb
 
-# CHECKS
-if {![file exists $reports/5_route_drc.rpt]} {
-  lappend failures "the router wrote no DRC report"
-} else {
-  set file [open $reports/5_route_drc.rpt]
-  set markers [regexp -all {violation type} [read $file]]
-  close $file
-  puts "DRC markers after detailed routing: $markers"
-  if {$markers} {
-    lappend failures "$markers DRC markers"
-  }
-}
-report_wire_length -detailed_route -summary
-
-# Signal wires keep to M1 to M7 and leave the reserved M7 bands empty.
-lassign [reserved_layer_shapes] band_count in_bands above
-puts "M7 bands: $band_count, signal shapes inside them: $in_bands, on M8 or M9: $above"
-if {$band_count == 0 || $in_bands || $above} {
-  lappend failures "$in_bands signal shapes in $band_count M7 bands, $above on M8 or M9"
+# Unrouted nets leave nothing for the later stages to work on, so they alone
+# stop the flow here. Every other miss goes to the checks file and on to
+# sign-off, which judges the final database afresh.
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
 }
 
-# EXTRACTED TIMING
-# The database is written first, because extraction drops the router's
-# patches. Each corner reads the parasitics on its own.
+# EXTRACTION
+# The platform's rules hold a single corner, so one SPEF serves both.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/5_route.spef
+if {![file exists $results/5_route.spef] || [file size $results/5_route.spef] == 0} {
+  error "extraction wrote no parasitics"
+}
 read_spef -corner ss $results/5_route.spef
 read_spef -corner ff $results/5_route.spef
 
+# TIMING REPORT
 set report $reports/5_route_timing.txt
 puts "After detailed route, extracted parasitics"
 report_worst_slack -max > $report
@@ -65,28 +47,24 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout
 report_clock_skew -setup
 report_clock_skew -hold
 report_sram_clocks
-set port_offset [report_clock_arrivals 30.0]
-if {$port_offset > 30.0} {
-  lappend failures [format "a port register of clk lies %.1f ps from the mean arrival" $port_offset]
-}
 
-lassign [lane_register_fanout] fanout register
-puts "largest lane register fanout: $fanout ($register)"
-if {$fanout > 32} {
-  lappend failures "lane register $register drives $fanout pins"
+# CHECKS
+set file [open $reports/5_route_checks.txt w]
+routed_checks $file $reports/5_route_drc.rpt
+stage_check $file "port register offset (ps)" {
+  set offset [report_clock_arrivals 30.0]
+  list [expr {$offset > 30.0 ? "missed" : "met"}] [format "%.1f, limit 30" $offset]
 }
-puts [format "SLVT share: %.1f%%" [slvt_share]]
-if {[slvt_share] > 35.0} {
-  lappend failures [format "SLVT share %.1f%% is over 35%%" [slvt_share]]
+stage_check $file "lane register fanout" {
+  lassign [lane_register_fanout] fanout register
+  list [expr {$fanout > 32 ? "missed" : "met"}] "$fanout ($register), limit 32"
 }
-
-if {[llength $failures]} {
-  puts "ROUTE CHECKS FAILED"
-  puts [join $failures "\n"]
-  exit 1
+stage_check $file "SLVT share" {
+  set share [slvt_share]
+  list [expr {$share > 35.0 ? "missed" : "met"}] [format "%.1f%%, limit 35%%" $share]
 }
-puts "route checks passed"
+check_summary $file
+close $file

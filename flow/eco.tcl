@@ -30,103 +30,147 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical}]
 }
 
+# The routed database goes on unchanged when it needs no repair, and when a
+# repair round fails, since the session is then half edited. The reason is
+# written where the stage's misses are read.
+proc pass_routed_database {reason} {
+  global results eco reports
+  puts $reason
+  file copy -force $results/5_route.odb $eco/5_route.odb
+  set file [open $reports/5_2_eco_checks.txt w]
+  puts $file $reason
+  close $file
+}
+
 puts "Before the ECO"
 report_tns -max
 report_tns -min
 if {![violations]} {
-  puts "nothing to repair, the routed database goes on unchanged"
-  file copy -force $results/5_route.odb $eco/5_route.odb
+  pass_routed_database "no ECO: the routed database met setup, hold and the slew, load and fanout limits"
   exit
 }
 
-# STATE BEFORE
-# Nets whose pins change and cells that move or change lose their wires
-# later, so the connections and places are noted first.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {$iterm getId}]
-}
-set before_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_pins [$net getName] [net_pins $net]
-}
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# REPAIR
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 3
-
-# Cells that repair left alone are locked, so only new and resized cells
-# move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[catch {
+  # STATE BEFORE
+  # Nets whose pins change and cells that move or change lose their wires
+  # later, so the connections and places are noted first.
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {$iterm getId}]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set before_pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+  set before_cells {}
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
 
-# WIRES OF TOUCHED NETS
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] &&
-      [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # REPAIR
+  # The incremental router needs the global route stage's layers and
+  # adjustment, which the database does not keep.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  repair_design
+  # Setup is repaired by sizing and Vt alone. A rebuffered net reads its
+  # route from the global router, which is stale for any net that repair
+  # already changed in this round (RSZ-0074).
+  repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 3
+
+  # Cells that repair left alone are locked, so only new and resized cells
+  # move in legalisation.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
+    if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  check_placement -verbose
+
+  # WIRES OF TOUCHED NETS
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] &&
+        [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-}
-puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-set_routing_layers -signal M1-M7 -clock M1-M7
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-  error "the ECO left unrouted nets"
-}
-write_db $eco/5_route.odb
+  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
-# AFTER
-lassign [reserved_layer_shapes] band_count in_bands above
-puts "M7 bands: $band_count, signal shapes inside them: $in_bands, on M8 or M9: $above"
+  # DETAILED ROUTE
+  # The router can stop on a pin without an access point (DRT-1231), on a net
+  # that the ECO did not touch. Every signal wire is then removed and the whole
+  # design routed again from fresh guides, which costs a full route.
+  set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
+  if {[catch {detailed_route {*}$route_options} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "ECO route stopped with DRT-1231, routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_report_file $reports/5_2_eco_congestion_full.rpt
+    detailed_route {*}$route_options
+  }
+  write_db $eco/5_route.odb
+  if {![design_is_routed -verbose]} {
+    error "the ECO left unrouted nets"
+  }
+} message]} {
+  pass_routed_database "ECO failed, the routed database goes on unchanged: [lindex [split $message "\n"] 0]"
+  exit
+}
+
+# EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $eco/5_route.spef
+if {![file exists $eco/5_route.spef] || [file size $eco/5_route.spef] == 0} {
+  error "extraction wrote no parasitics"
+}
 read_spef -corner ss $eco/5_route.spef
 read_spef -corner ff $eco/5_route.spef
 puts "After the ECO, extracted parasitics"
 report_tns -max
 report_tns -min
-violations
-if {$in_bands || $above} {
-  error "$in_bands signal shapes in the M7 bands, $above on M8 or M9"
-}
+
+# CHECKS
+set file [open $reports/5_2_eco_checks.txt w]
+routed_checks $file $reports/5_2_eco_drc.rpt
+check_summary $file
+close $file

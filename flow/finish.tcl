@@ -9,9 +9,9 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Every gap in every row gets a filler of its neighbours' Vt, so the sign-off
-# DRC sees full rows. Decap cells are left out because they can break spacing
-# to routed wires.
+# The filler placer matches each gap to the Vt implant of its neighbours, so
+# it needs the fillers of both flavours. Decap cells are left out because
+# they can break spacing to routed wires.
 filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
@@ -66,6 +66,28 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $results/6_final.v
 
 # PARASITICS
+# The platform's rules hold a single corner, so one SPEF serves both.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/6_final.spef
+if {![file exists $results/6_final.spef] || [file size $results/6_final.spef] == 0} {
+  error "extraction wrote no parasitics"
+}
+
+# FINAL TIMING
+set ::clock_tree_built 1
+source $::env(SDC)
+read_spef -corner ss $results/6_final.spef
+read_spef -corner ff $results/6_final.spef
+set report $reports/6_final_timing.txt
+puts "Final database, extracted parasitics"
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min

@@ -1,10 +1,24 @@
 set checkpoint $::env(RESULTS)/4_cts.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/backend_checks.tcl
 set ::clock_tree_built 1
 source $::env(SDC)
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# NET NAMES
+# A SPEF node written as name:n is read as pin n of the instance called name
+# whenever one exists, so a net that shares its name with an instance loses
+# its parasitics in every reader. Such nets take a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from an instance: $renamed"
 
 # LAYERS
 # Signals and clocks stay on M2 to M7. M1 serves pin access only, and M8 and
@@ -71,6 +85,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 
+# ANTENNAS
+# The kit's technology LEF gives no layer an antenna rule, and the library has
+# no diode cell, so there is nothing for repair_antennas to work from here.
+set antenna_layers [antenna_rule_layers]
+if {[llength $antenna_layers]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+} else {
+  puts "antenna repair not run: no layer of the technology LEF has an antenna rule"
+}
+
 write_db $results/5_1_global_route.odb
 write_guides $results/5_1_global_route.guide
 
@@ -88,6 +112,13 @@ report_checks -path_delay min -scenes ff -group_path_count 5 \
   -fields {slew cap input_pins fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+set file [open $report a]
+if {[llength $antenna_layers]} {
+  puts $file "antenna repair run, rules on [join $antenna_layers]"
+} else {
+  puts $file "antenna repair not run: no layer of the technology LEF has an antenna rule"
+}
+close $file
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -24,6 +25,21 @@ layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.design)
 
+# An unknown via in the DEF is dropped with only a warning, so every via that
+# the routing names must have come through as a cell.
+used_vias = set()
+in_routing = False
+with open(args.def_file) as def_text:
+    for line in def_text:
+        if line.startswith(("NETS ", "SPECIALNETS ")):
+            in_routing = True
+        elif line.startswith("END "):
+            in_routing = False
+        elif in_routing:
+            used_vias.update(re.findall(r"\)\s+([A-Za-z]\w*)", line))
+used_vias -= {"MASK", "RECT", "VIRTUAL"}
+missing_vias = sorted(name for name in used_vias if not layout.has_cell("VIA_" + name))
+
 # The cells come from the kit's GDS, not from their LEF outlines.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
@@ -43,16 +59,20 @@ for cell in merged.each_cell():
         errors.append(f"cell {cell.name} has no layout")
     if cell.cell_index() != merged_top.cell_index() and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is not placed")
-for name, (layer, datatype) in {"V1": (21, 0), "V4": (45, 0), "V6": (65, 0)}.items():
-    index = merged.find_layer(layer, datatype)
+print(f"vias named in the DEF's routing: {len(used_vias)}, missing from the stream: {len(missing_vias)}")
+for name in missing_vias:
+    errors.append(f"via {name} of the DEF is missing from the stream")
+# Every cut layer from V1 to V8 carries grid or signal vias. One that is empty
+# means the layer map or the LEF lost it.
+for level in range(1, 9):
+    layer = 21 if level == 1 else 10 * level + 5
+    index = merged.find_layer(layer, 0)
     count = 0
     if index is not None:
-        shapes = merged_top.begin_shapes_rec(index)
-        while not shapes.at_end() and count < 1:
-            count += 1
-            shapes.next()
+        count = db.Region(merged_top.begin_shapes_rec(index)).count()
+    print(f"V{level} ({layer}/0): {count} shapes")
     if count == 0:
-        errors.append(f"no {name} cuts in the stream")
+        errors.append(f"no V{level} cuts in the stream")
 instances = merged_top.child_instances()
 print(f"{args.design}: {instances} instances, {merged.cells()} cells")
 if errors:

@@ -118,3 +118,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not run
      - not run
      - 35,403
+   * - :doc:`backend-01 <backend-01>`
+     - trial clock-tree database, flow uncommitted
+     - views, on a stand-in without detailed routing
+     - not a result
+     - not a result
+     - not a result
+     - not a result
+     - not run
+     - not a result
