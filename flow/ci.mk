@@ -3,11 +3,12 @@
 # command's function and lock groups, the flow through global placement with
 # its checks, the early sign-off on that database, and the floorplan check.
 SIGNOFF_CONFIG := signoff/neptunite_int.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci_model ci_function ci_early
+.PHONY: ci ci_model ci_function ci_floorplan ci_early
 
-ci: ci_model ci_function global_place check_floorplan ci_early
+# The function checks run beside synthesis and placement under make -j2.
+ci: ci_model ci_function global_place ci_floorplan ci_early
 
 ci_model:
 	python3 -m unittest discover -s model
@@ -15,6 +16,9 @@ ci_model:
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+ci_floorplan: global_place
+	$(MAKE) --no-print-directory check_floorplan
 
 ci_early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb \

@@ -65,7 +65,7 @@ yet been run on a routed layout, so nothing above is signed off.
 
 ```
 make            # synthesis, floorplan, scan, placement into build/neptunite_int/
-make ci         # the checks that CI runs (the test command)
+make -j2 ci     # the checks that CI runs (the test command)
 ```
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
@@ -76,7 +76,7 @@ content of its inputs changes, not their dates.
 The test command, which `.ci/run` calls, is:
 
 ```
-make ci
+make -j2 ci
 ```
 
 It runs the reference model's tests, `signoff run signoff/neptunite_int.toml
