@@ -41,8 +41,8 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 report_cts
 
 set_placement_padding -global -left 1 -right 1
-# The SRAMs take no padding: the end caps of the cut rows abut their sides.
-set_placement_padding -masters fakeram7_256x256 -left 0 -right 0
+# The end caps of the cut rows abut the SRAMs, so neither takes padding.
+set_placement_padding -masters {fakeram7_256x256 TAPCELL_ASAP7_75t_L} -left 0 -right 0
 detailed_placement
 
 # SRAM TAPS
