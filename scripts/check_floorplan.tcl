@@ -49,6 +49,12 @@ group die_ratio {
   set ratio [expr {double($x2 - $x1) / ($y2 - $y1)}]
   item "die ratio" [expr {abs($ratio / 1.6 - 1.0) <= 0.01}] \
     [format "%.3f x %.3f um, width/height %.4f (1.6 +- 1%%)" [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] $ratio]
+
+  # The outline was fixed at RTL freeze.
+  set frozen {321.246 200.880}
+  set size [list [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+  item "frozen outline" [expr {abs([lindex $size 0] - [lindex $frozen 0]) < 0.001 && abs([lindex $size 1] - [lindex $frozen 1]) < 0.001}] \
+    [format "%.3f x %.3f um, frozen at %.3f x %.3f um" {*}$size {*}$frozen]
 }
 
 # MACROS
