@@ -32,29 +32,119 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 # TREE
 # Clock wires are estimated on M5, which has under half the resistance of the
 # platform's average. The builder finds no master for any dummy load it picks
-# with two corners loaded (CTS-0118), so it balances without them.
+# with two corners loaded (CTS-0118), so it balances without them. Its
+# obstruction-aware legalizer stacked the leaf buffers of wide gated nets in
+# one column, with leaf wires of 150 um and 240 ps of slew at the registers,
+# so it is turned off. The builder clusters no net under 200 registers, and a
+# fanout limit of 10 makes it split their leaves. The limit is lifted again
+# before repair.
 set_wire_rc -clock -layer M5
+set_max_fanout 10 [current_design]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
+set_max_fanout 1000000 [current_design]
 report_cts
 
+# LONG TREE NETS
+# The builder leaves some nets of the tree over 100 um wide, with 180 ps of
+# slew at their far registers, and some leaf buffers 60 um away from their
+# registers. Every tree buffer that another buffer drives is moved to the
+# middle of its loads, from the leaves up. The buffer after a clock gate
+# stays beside the weak gate. Then each buffer net with four loads or more
+# that is wider than 50 um is cut in two across its longer side, and the far
+# half gets a copy of the buffer, fed from the same net.
+proc load_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc place_at_middle {inst iterms} {
+  lassign [load_box $iterms] x1 y1 x2 y2
+  $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set queue {}
+foreach entry [lreverse [clock_tree_nets]] {
+  set net [lindex $entry 0]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set queue [linsert $queue 0 $net]
+  set feeder [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  if {$feeder eq "NULL" || ![string match BUF* [[[$feeder getInst] getMaster] getName]]} continue
+  place_at_middle [$driver getInst] [lsearch -all -inline -not [$net getITerms] $driver]
+}
+set split_index 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 4} continue
+  lassign [load_box $loads] x1 y1 x2 y2
+  if {$x2 - $x1 + $y2 - $y1 <= 50 * $dbu} continue
+  set axis [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set far [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+
+  set inst [$driver getInst]
+  incr split_index
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$split_index]
+  set copy_net [odb::dbNet_create $block clock_split_$split_index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at_middle $copy $far
+  place_at_middle $inst $near
+  lappend queue $net $copy_net
+}
+puts "tree nets split: $split_index"
+
 set_placement_padding -global -left 1 -right 1
-# The end caps of the cut rows abut the SRAMs, so neither takes padding.
+# The SRAMs and the end caps take no padding, because the end caps of the cut
+# rows abut the SRAMs' sides and check_placement fails on either.
 set_placement_padding -masters {fakeram7_256x256 TAPCELL_ASAP7_75t_L} -left 0 -right 0
 detailed_placement
 
-# SRAM TAPS
-# A and B of one bank face each other across their channel, so one buffer
-# between their clock pins drives both. Its input goes to the nearest free
-# tree net that brings the SRAM pins 35 to 90 ps ahead of the fast-corner
-# register mean. The buffer and its wire take about 30 ps, so the first
-# choice is a net 80 to 120 ps early, and a second pass corrects by the
-# measured error.
+# BRANCH BALANCE
+# The builder balances the clock gates against the free registers by its own
+# estimate, and the gated branches came out up to 90 ps apart at SS. Each
+# round measures every branch and brings it to the register mean: its clock
+# gate takes its input from another net of the free tree, directly or
+# through delay cells. Branches within 8 ps of the mean then have their
+# leaves balanced alike, inside the branch. A leaf with port registers is
+# judged by them alone. A buffer that also drives other buffers stays as it
+# is, and its registers move instead, so the rest of the tree keeps its
+# balance. New taps lie within 100 um, and never on a clock gate or a delay
+# cell, whose weak outputs would slow down.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set port_pins {}
+foreach name [port_register_pins] {
+  dict set port_pins $name 1
+}
 
 proc net_arrival {net corner} {
   if {[$net getFirstOutput] eq "NULL"} {
@@ -73,27 +163,213 @@ proc register_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
 }
 
-# Free tree nets, {net arrival x y}, leaving out the SRAM and delay nets.
-proc free_nets {corner} {
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Tree nets that can take a load, by domain: {net arrival x y leaf}.
+proc tap_nets {corner} {
   set found {}
   foreach entry [clock_tree_nets] {
     lassign $entry net domain
     set driver [$net getFirstOutput]
-    if {$domain ne "" || $driver eq "NULL"} continue
-    if {[string match sram_clock_* [$net getName]] || [string match clock_delay_* [$net getName]]} continue
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master] || [string match HB* $master] || [string match sram_clock_* [$net getName]]} continue
     lassign [$driver getAvgXY] found_xy x y
-    lappend found [list $net [net_arrival $net $corner] $x $y]
+    dict lappend found $domain [list $net [net_arrival $net $corner] $x $y [leaf_net $net]]
   }
   return $found
 }
 
+# Delay cells with their delay at SS for a light load, in ps, alone and
+# behind the largest.
+set delay_cells {}
+foreach {cell delay} {HB1xp67_ASAP7_75t_L 28 HB2xp67_ASAP7_75t_L 39 HB3xp67_ASAP7_75t_L 51 HB4xp67_ASAP7_75t_L 64} {
+  lappend delay_cells [list $cell] $delay [list HB4xp67_ASAP7_75t_L $cell] [expr {64 + $delay}]
+}
+
+# The tap that brings a pin at x y nearest the target arrival: {net cells
+# error}, where cells are the delay cells to put behind the net, if any.
+# Every 5 um of distance counts as 1 ps, and each delay cell as 4 ps. A
+# buffer or a clock gate never taps a leaf net, because that net's own buffer
+# may move in the same round and close a loop.
+proc best_tap {nets target x y leaves} {
+  set best {}
+  set best_score 1e30
+  foreach entry $nets {
+    lassign $entry net arrival net_x net_y leaf
+    if {$leaf && !$leaves} continue
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+    if {$distance > 100.0} continue
+    foreach {cells delay} [list {} 0.0 {*}$::delay_cells] {
+      set error [expr {abs($arrival + $delay - $target)}]
+      set score [expr {$error + 0.2 * $distance + 4.0 * [llength $cells]}]
+      if {$score < $best_score} {
+        set best [list $net $cells $error]
+        set best_score $score
+      }
+    }
+  }
+  return $best
+}
+
+# True when the net drives register clock pins only.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set delay_index 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner {ss ff} {
+    set values {}
+    dict for {pin corners} $latencies {
+      lappend values [dict get $corners $corner]
+    }
+    set mean($corner) [expr {[mean_of $values] * 1e12}]
+  }
+  set domains {}
+  foreach entry [clock_tree_nets] {
+    dict set domains {*}$entry
+  }
+  set taps [tap_nets ss]
+
+  # Register offsets by clock net, and the nets by branch.
+  set sinks {}
+  set worst 0.0
+  dict for {pin corners} $latencies {
+    set late [expr {[dict get $corners ss] * 1e12 - $mean(ss)}]
+    set late_fast [expr {[dict get $corners ff] * 1e12 - $mean(ff)}]
+    set port [dict exists $port_pins [get_full_name $pin]]
+    if {$port} {
+      set worst [expr {max($worst, abs($late), abs($late_fast))}]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $domains [$iterm getNet]]} continue
+    dict lappend sinks [$iterm getNet] [list $iterm $late $late_fast $port]
+  }
+  set branches {}
+  dict for {net members} $sinks {
+    set ports [lsearch -all -inline -index 3 $members 1]
+    set judged [expr {[llength $ports] ? $ports : $members}]
+    dict lappend branches [dict get $domains $net] [list $net \
+      [mean_of [lmap member $judged {lindex $member 1}]] \
+      [mean_of [lmap member $judged {lindex $member 2}]] \
+      [lmap member $judged {lindex $member 0}] [lmap member $members {lindex $member 1}]]
+  }
+
+  # Every change is decided before any is made, because the timer must not
+  # be asked between them.
+  set changes {}
+  set branch_worst 0.0
+  dict for {domain members} $branches {
+    if {$domain ne ""} {
+      set late [mean_of [concat {*}[lmap member $members {lindex $member 4}]]]
+      set branch_worst [expr {max($branch_worst, abs($late))}]
+      set input [[$block findInst $domain] findITerm CLK]
+      if {abs($late) > 8.0 && [dict get $domains [$input getNet]] eq ""} {
+        lassign [[$input getInst] getLocation] x y
+        set target [expr {[net_arrival [$input getNet] ss] - $late}]
+        lappend changes [list [list $input] $target $x $y "" 0]
+        continue
+      }
+    }
+    foreach member $members {
+      lassign $member net late late_fast judged
+      if {abs($late) <= 12.0 && abs($late_fast) <= 15.0} continue
+      set inst [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      if {[leaf_net $net]} {
+        set judged [list [$inst findITerm A]]
+        lassign [$inst getLocation] x y
+        set leaves 0
+      } else {
+        lassign [[lindex $judged 0] getAvgXY] found x y
+        set leaves 1
+      }
+      set target [expr {[net_arrival [[lindex $judged 0] getNet] ss] - $late}]
+      lappend changes [list $judged $target $x $y $domain $leaves]
+    }
+  }
+
+  set made 0
+  set delayed 0
+  set missed 0
+  foreach change $changes {
+    lassign $change judged target x y domain leaves
+    set net [[lindex $judged 0] getNet]
+    lassign [best_tap [dict get $taps $domain] $target $x $y $leaves] tap cells error
+    if {$tap eq "" || $error > 8.0 || ($tap eq $net && ![llength $cells])} {
+      incr missed
+      continue
+    }
+    foreach cell $cells {
+      incr delay_index
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_$delay_index]
+      set output [odb::dbNet_create $block clock_delay_$delay_index]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $tap
+      [$delay findITerm Y] connect $output
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set tap $output
+    }
+    if {[llength $cells]} {
+      incr delayed
+    } else {
+      incr made
+    }
+    foreach iterm $judged {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+  }
+
+  # Delay cells left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_delay_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts [format "balance round %d: branches up to %.1f ps and port registers up to %.1f ps from the mean, %d moved, %d delayed, %d left" \
+    $round $branch_worst $worst $made $delayed $missed]
+  if {$made + $delayed == 0} break
+}
+detailed_placement
+
+# SRAM TAPS
+# A and B of one bank face each other across their channel, so one buffer
+# between their clock pins drives both. Each pin loads 25 fF, which a BUFx6f
+# drove with 92 ps of slew at SS, so the buffer is a BUFx16f. Its input goes
+# to the nearest free tree net that brings the SRAM pins 35 to 90 ps ahead of
+# the fast-corner register mean. The buffer and its wire take about 30 ps, so
+# the first choice is a net 80 to 120 ps early, and a second pass corrects by
+# the measured error.
+estimate_parasitics -placement
+
 # The nearest net of the list whose arrival lies in the window.
-proc nearest_net {nets low high x y {exclude ""} {reach 1e30}} {
+proc nearest_net {nets low high x y} {
   set best ""
-  set nearest $reach
+  set nearest 1e30
   foreach entry $nets {
     lassign $entry net arrival net_x net_y
-    if {$arrival < $low || $arrival > $high || $net eq $exclude} continue
+    if {$arrival < $low || $arrival > $high} continue
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$distance < $nearest} {
       set best $net
@@ -104,12 +380,12 @@ proc nearest_net {nets low high x y {exclude ""} {reach 1e30}} {
 }
 
 set register_ff [register_mean ff]
-set free [free_nets ff]
+set free [dict get [tap_nets ff] ""]
 set groups {}
 foreach iterm $srams {
   dict lappend groups [string map {buffer_a "" buffer_b ""} [[$iterm getInst] getName]] $iterm
 }
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sram_buffers {}
 set index 0
 dict for {group members} $groups {
@@ -152,174 +428,6 @@ foreach entry $sram_buffers {
   }
   puts [format "SRAM clock %s was %.1f ps early, moved to %s" [$buffer getName] $early \
     [expr {$tap eq "" ? "nothing nearer the aim" : [$tap getName]}]]
-}
-
-# The net of the list that comes closest to the target arrival, counting 1 ps
-# for every 5 um of distance, among those that arrive before the limit and
-# lie within reach.
-proc best_net {nets target limit x y exclude reach} {
-  set best ""
-  set best_score 1e30
-  foreach entry $nets {
-    lassign $entry net arrival net_x net_y
-    if {$arrival > $limit || $net eq $exclude} continue
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {$distance > $reach} continue
-    set score [expr {abs($arrival - $target) + 0.2 * $distance}]
-    if {$score < $best_score} {
-      set best $net
-      set best_score $score
-    }
-  }
-  return $best
-}
-
-# PORT REGISTER BALANCE
-# The gated branches of the tree come out tens of ps apart, while the port
-# registers must arrive within 30 ps of the register mean. Each round moves
-# what holds port registers: a late branch takes its clock gate's input from
-# an earlier net of the free tree, an early one gets a delay cell ahead of
-# its gate, and within a branch an early leaf buffer gets a delay cell of its
-# own, while a late leaf of the free tree takes an earlier net. A buffer that
-# also drives other buffers stays as it is, and its port registers move
-# instead, so the rest of the tree keeps its balance. New taps lie within
-# 100 um, and never on the weak clock gates or the delay cells. The smallest
-# delay cell adds about 22 ps, so anything within 18 ps stays, and each round
-# measures again.
-set port_pins {}
-foreach name [port_register_pins] {
-  dict set port_pins $name 1
-}
-set dbu [$block getDbUnitsPerMicron]
-
-proc delay_cell {delay} {
-  set size [expr {$delay < 30 ? 1 : $delay < 42 ? 2 : $delay < 55 ? 3 : 4}]
-  return HB${size}xp67_ASAP7_75t_L
-}
-
-# True when the net drives register clock pins only.
-proc leaf_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set delay_index 0
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  foreach corner {ss ff} {
-    set values {}
-    dict for {pin corners} $latencies {
-      lappend values [dict get $corners $corner]
-    }
-    set mean($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
-  }
-  set free [free_nets ss]
-  set domains {}
-  foreach entry [clock_tree_nets] {
-    dict set domains {*}$entry
-  }
-
-  # Port register offsets by clock net, and the nets by branch.
-  set nets {}
-  set worst 0.0
-  dict for {pin corners} $latencies {
-    if {![dict exists $port_pins [get_full_name $pin]]} continue
-    set late [expr {[dict get $corners ss] * 1e12 - $mean(ss)}]
-    set late_fast [expr {[dict get $corners ff] * 1e12 - $mean(ff)}]
-    set worst [expr {max($worst, abs($late), abs($late_fast))}]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $domains [$iterm getNet]]} continue
-    dict lappend nets [$iterm getNet] [list $iterm $late $late_fast]
-  }
-  set branches {}
-  dict for {net sinks} $nets {
-    set late [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] [llength $sinks]]
-    set late_fast [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] [llength $sinks]]
-    dict lappend branches [dict get $domains $net] [list $net $late $late_fast [lmap sink $sinks {lindex $sink 0}]]
-  }
-
-  # Every change is decided before any is made, because the timer must not
-  # be asked between them.
-  set changes {}
-  dict for {domain members} $branches {
-    set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
-    if {$domain ne "" && ($latest > 18.0 || $latest < -18.0)} {
-      set gate [$block findInst $domain]
-      set input [$gate findITerm CLK]
-      if {[dict get $domains [$input getNet]] ne ""} continue
-      lassign [$gate getLocation] x y
-      if {$latest > 18.0} {
-        set current [net_arrival [$input getNet] ss]
-        lappend changes [list move [list $input] [expr {$current - $latest + 8.0}] $x $y $current 100.0]
-      } else {
-        lappend changes [list delay [list $input] [delay_cell [expr {-$latest - 8.0}]] $x $y]
-      }
-      continue
-    }
-    foreach member $members {
-      lassign $member net late late_fast sinks
-      if {abs($late) <= 18.0 && abs($late_fast) <= 18.0} continue
-      if {$late > 0 && $domain ne ""} continue
-      set driver [$net getFirstOutput]
-      if {[leaf_net $net]} {
-        set inst [$driver getInst]
-        set sinks [list [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]]
-        lassign [$inst getLocation] x y
-        set reach 100.0
-      } else {
-        lassign [[lindex $sinks 0] getAvgXY] found x y
-        set reach 50.0
-      }
-      if {$late < 0} {
-        lappend changes [list delay $sinks [delay_cell [expr {-$late}]] $x $y]
-      } else {
-        set current [net_arrival [[lindex $sinks 0] getNet] ss]
-        lappend changes [list move $sinks [expr {$current - $late}] $x $y $current $reach]
-      }
-    }
-  }
-
-  set made 0
-  set missed 0
-  foreach change $changes {
-    lassign $change kind sinks what x y current reach
-    set net [[lindex $sinks 0] getNet]
-    if {$kind eq "move"} {
-      set tap [best_net $free $what [expr {$current - 5.0}] $x $y $net $reach]
-      if {$tap eq ""} {
-        incr missed
-        continue
-      }
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $tap
-      }
-    } else {
-      incr delay_index
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $what] clock_delay_$delay_index]
-      set output [odb::dbNet_create $block clock_delay_$delay_index]
-      $output setSigType CLOCK
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $output
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $output
-      }
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
-    incr made
-  }
-  puts [format "balance round %d: port registers up to %.1f ps from the mean, %d changes, %d without an earlier net" \
-    $round $worst $made $missed]
-  if {$made == 0} break
 }
 detailed_placement
 
@@ -367,9 +475,42 @@ report_sram_clocks
 set port_offset [report_clock_arrivals 30.0]
 puts [format "SLVT share: %.1f%%" [slvt_share]]
 
+# Register arrival spread
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+foreach corner {ss ff} {
+  set values [lsort -real [lmap {pin corners} $arrivals {expr {[dict get $corners $corner] * 1e12}}]]
+  set last [expr {[llength $values] - 1}]
+  set low [lindex $values [expr {round(0.05 * $last)}]]
+  set high [lindex $values [expr {round(0.95 * $last)}]]
+  set spread($corner) [expr {$high - $low}]
+  set line [format "clock clk corner %s: 5th to 95th percentile %.1f to %.1f ps, spread %.1f ps" $corner $low $high $spread($corner)]
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+}
+
+# Clock pin slew
+set worst_slew 0.0
+set worst_pin ""
+set sram_pins [lmap iterm $srams {get_pins [[$iterm getInst] getName]/clk}]
+foreach pin [concat [sta::all_registers -clock_pins] $sram_pins] {
+  foreach edge {rise fall} {
+    set slew [expr {[[lindex [$pin vertices] 0] slew $edge max] * 1e12}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "worst clock pin slew, both corners: %.1f ps (%s)" $worst_slew $worst_pin]
+
 # CHECKS
 if {$port_offset > 30.0} {
   lappend failures [format "a port register of clk lies %.1f ps from the mean arrival" $port_offset]
+}
+if {$spread(ss) > 60.0} {
+  lappend failures [format "register arrivals of clk spread over %.1f ps at SS" $spread(ss)]
 }
 if {[slvt_share] > 35.0} {
   lappend failures [format "SLVT share %.1f%% is over 35%%" [slvt_share]]

@@ -127,3 +127,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not a result
      - not run
      - not a result
+   * - :doc:`cts-04 <cts-04>`
+     - place database of full-01 (4be6dcb), flow uncommitted
+     - clock tree
+     - -31.2
+     - -35
+     - +11.2
+     - not run
+     - not run
+     - 35,665
