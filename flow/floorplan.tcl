@@ -195,6 +195,8 @@ proc spread {names layer edge from to} {
   set count [llength $names]
   set step [expr {($to - $from) / $count}]
   set position [expr {$from + $step / 2.0}]
+  # A pin runs along its layer, 0.24 um from the die edge.
+  set size [expr {$edge eq "south" ? {0.024 0.24} : {0.24 0.024}}]
   foreach name $names {
     switch $edge {
       west  { set location [list 0 $position] }
@@ -202,7 +204,7 @@ proc spread {names layer edge from to} {
       south { set location [list $position 0] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size {0.024 0.24} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
