@@ -467,8 +467,9 @@ Floorplan
 The outline is a rectangle of width 1.6 times its height at 52% starting
 utilization. With ``A`` the cell area and 22,344 um2 for the eight macros
 (33.25 x 84 um each), the width is ``W = sqrt(1.6 * (A + 22,344) / 0.52)`` and
-the height ``H = W / 1.6``. The outline is fixed at RTL freeze, and the final
-die size is set at the first synthesis. The floorplan script derives each region
+the height ``H = W / 1.6``. The outline was fixed at RTL freeze at
+321.246 x 200.880 um (52.0% with the 34,228 um2 of the frozen netlist and its
+macros), and later netlists keep it. The floorplan script derives each region
 from the outline.
 
 The macros keep their R0 and MY orientations, because their 523 signal pins lie

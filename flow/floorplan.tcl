@@ -31,23 +31,16 @@ if {[llength $srams] != 8} {
 puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The die is 1.6 times as wide as it is tall. The core sits inside a margin m
-# of four rows and holds cells and macros at 52%, so
-# (1.6 H - 2m) (H - 2m) = (cells + macros) / 0.52, solved for the die height H.
-# The core is then rounded to whole rows and sites.
-set utilization 0.52
-set aspect 1.6
+# The die was sized once, at RTL freeze, for the cells of that netlist and
+# the macros at 52% of a core four rows inside it, 1.6 times as wide as tall.
+# Later netlists keep that die, because a few um2 more or less of cells would
+# move the core by a row or a site and every region with it.
 set margin 1.08
-set row_height 0.270
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width 321.246
+set die_height 200.880
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]

@@ -78,6 +78,11 @@ dict for {unit count} $units {
 close $file
 
 # FLATTEN
+# The atom store is kept as a module until ABC has mapped it. Flattened
+# first, ABC folds each bank's A/B read multiplexer into the prefetcher's bank
+# select, the placer puts those gates in the lanes, and both read words of
+# every bank then cross a macro column.
+setattr -mod -set keep_hierarchy 1 {atom_store$*}
 flatten
 synth -top $top -flatten -run coarse:fine -booth
 synth -top $top -run fine:check -noabc \
@@ -99,6 +104,11 @@ close $file
 abc -script $::env(FLOW_DIR)/synth.abc -D $::env(SYNTH_PERIOD_PS) \
   -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets
+opt_clean -purge
+# Flattened after mapping, the store's macros and wires keep the names of a
+# flat synthesis.
+setattr -mod -unset keep_hierarchy {atom_store$*}
+flatten
 opt_clean -purge
 
 # TIES AND PORT BUFFERS
