@@ -2,6 +2,9 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWS := $(RESULTS)/views
 BACKEND_SETTINGS = $(OPENROAD_VERSION) $(THREADS)
+# stop, or allow for a first pass that keeps global-route overflow
+export ROUTE_OVERFLOW ?= stop
+ROUTE_SETTINGS = $(BACKEND_SETTINGS) $(ROUTE_OVERFLOW)
 export ECO_SPEF ?=
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -28,19 +31,19 @@ cts: place
 	  -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
-	@$(STAGE) 5_1_global_route $(RESULTS)/5_1_global_route.odb "$(BACKEND_SETTINGS)" \
+	@$(STAGE) 5_1_global_route $(RESULTS)/5_1_global_route.odb "$(ROUTE_SETTINGS)" \
 	  $(RESULTS)/4_cts.odb $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/global_route.tcl \
 	  -- $(OPENROAD) flow/global_route.tcl
 
 route: global_route
-	@$(STAGE) 5_route $(RESULTS)/5_route.odb "$(BACKEND_SETTINGS)" \
+	@$(STAGE) 5_route $(RESULTS)/5_route.odb "$(ROUTE_SETTINGS)" \
 	  $(RESULTS)/5_1_global_route.odb $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/detail_route.tcl \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
 # The ECO works on a copy in its own folder, so the routed database stays as
 # the route stage left it. ECO_SPEF may name sign-off's parasitics.
 eco: route
-	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(BACKEND_SETTINGS)" \
+	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(ROUTE_SETTINGS)" \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 

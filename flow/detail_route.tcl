@@ -8,7 +8,13 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 # The guides come from the checkpoint. Wires run on M2 to M7, as in global
 # routing, and reach the M1 pins by vias. M8 and M9 stay free for the mesh.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+# Over a global route that kept its overflow, the router stops after eight
+# iterations, so that the first pass reaches sign-off in hours.
+set iteration_arguments {}
+if {$::env(ROUTE_OVERFLOW) eq "allow"} {
+  set iteration_arguments {-droute_end_iter 8}
+}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$iteration_arguments \
   -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $results/5_route.odb
 

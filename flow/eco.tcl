@@ -49,6 +49,12 @@ if {![violations]} {
   pass_routed_database "no ECO: the routed database met setup, hold and the slew, load and fanout limits"
   exit
 }
+# Repair on a route that kept its global overflow would be judged against
+# wires that the next route replaces.
+if {$::env(ROUTE_OVERFLOW) eq "allow"} {
+  pass_routed_database "no ECO: the route kept its global-route overflow (ROUTE_OVERFLOW=allow), so the misses above stand"
+  exit
+}
 
 if {[catch {
   # STATE BEFORE

@@ -42,12 +42,21 @@ if {[llength $bands] == 0} {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the stage: global_route fails unless every edge fits. M6 and
-# M7 have the same pitch, so without the bands both would start from the
-# same capacity. The router must count M7 at about two thirds of M6, or it
-# has missed the bands.
-tee -variable route_log [list global_route -congestion_iterations 50 -verbose \
+# Overflow stops the stage: global_route fails unless every edge fits. A
+# first pass that has to reach sign-off however dirty runs with
+# ROUTE_OVERFLOW=allow, five extra iterations and the overflow kept, and
+# the overflow is recorded as a miss. M6 and M7 have the same pitch, so
+# without the bands both would start from the same capacity. The router must
+# count M7 at about two thirds of M6, or it has missed the bands.
+set allow_overflow [expr {$::env(ROUTE_OVERFLOW) eq "allow"}]
+if {$allow_overflow} {
+  set congestion_arguments {-congestion_iterations 5 -allow_congestion}
+} else {
+  set congestion_arguments {-congestion_iterations 50}
+}
+tee -variable route_log [list global_route {*}$congestion_arguments -verbose \
   -congestion_report_file $reports/5_1_congestion.rpt]
+set overflow_lines [lsearch -all -inline -regexp [split $route_log "\n"] {^(M[1-9]|Total)\s+\d+\s+\d+\s+[\d.]+%}]
 set capacity {}
 foreach line [split $route_log "\n"] {
   if {[regexp {^\s*(M6|M7)\s+\S+\s+(\d+)\s+(\d+)\s+[\d.]+%} $line -> layer original derated]} {
@@ -75,14 +84,14 @@ report_tns -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 
 # ANTENNAS
@@ -96,6 +105,13 @@ if {[llength $antenna_layers]} {
 }
 
 write_db $results/5_1_global_route.odb
+if {$allow_overflow} {
+  set file [open $reports/5_1_overflow.txt w]
+  puts $file "Global route with the overflow kept (ROUTE_OVERFLOW=allow), first pass:"
+  puts $file [join $overflow_lines "\n"]
+  close $file
+  puts "global route overflow kept, see 5_1_overflow.txt"
+}
 write_guides $results/5_1_global_route.guide
 
 # REPORTS
