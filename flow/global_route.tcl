@@ -51,6 +51,14 @@ if {[llength $bands] == 0} {
 set allow_overflow [expr {$::env(ROUTE_OVERFLOW) eq "allow"}]
 if {$allow_overflow} {
   set congestion_arguments {-congestion_iterations 5 -allow_congestion}
+  # The router answers overflow that remains by taking the non-default rule
+  # off one clock net and starting its iterations again, once for each of
+  # the 155 such nets. The rules go at once instead.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 } else {
   set congestion_arguments {-congestion_iterations 50}
 }
