@@ -14,7 +14,8 @@ set iteration_arguments {}
 if {$::env(ROUTE_OVERFLOW) eq "allow"} {
   set iteration_arguments {-droute_end_iter 8}
 }
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$iteration_arguments \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route {*}$iteration_arguments \
   -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $results/5_route.odb
 
