@@ -37,11 +37,12 @@ puts "M4 pins redrawn along the layer: $redrawn"
 # DETAILED ROUTE
 # The guides come from the checkpoint. Wires run on M2 to M7, as in global
 # routing, and reach the M1 pins by vias. M8 and M9 stay free for the mesh.
-# Over a global route that kept its overflow, the router stops after eight
-# iterations, so that the first pass reaches sign-off in hours.
+# Over a global route that kept its overflow, the router stops after its
+# first iteration, which takes about an hour here, so that the first pass
+# reaches sign-off in one session. Its markers stand as found.
 set iteration_arguments {}
 if {$::env(ROUTE_OVERFLOW) eq "allow"} {
-  set iteration_arguments {-droute_end_iter 8}
+  set iteration_arguments {-droute_end_iter 0}
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route {*}$iteration_arguments \
