@@ -5,35 +5,6 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set block [ord::get_db_block]
 
-# PIN SHAPES
-# The floorplan of this pass drew the west and east pins upright on M4, a
-# horizontal layer, and the router finds no access point on them (DRT-0074).
-# They are redrawn 0.24 um along the layer from the die edge, on the same
-# centre line, before routing.
-set m4 [[ord::get_db_tech] findLayer M4]
-set die [$block getDieArea]
-set redrawn 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] ne $m4 || [$box getDX] >= [$box getDY]} continue
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[$box xMin] == [$die xMin]} {
-        set x1 [$box xMin]
-        set x2 [expr {$x1 + [$box getDY]}]
-      } else {
-        set x2 [$box xMax]
-        set x1 [expr {$x2 - [$box getDY]}]
-      }
-      set half [expr {[$box getDX] / 2}]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $m4 $x1 [expr {$centre - $half}] $x2 [expr {$centre + $half}]
-      incr redrawn
-    }
-  }
-}
-puts "M4 pins redrawn along the layer: $redrawn"
-
 # DETAILED ROUTE
 # The guides come from the checkpoint. Wires run on M2 to M7, as in global
 # routing, and reach the M1 pins by vias. M8 and M9 stay free for the mesh.

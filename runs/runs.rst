@@ -136,3 +136,39 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not run
      - not run
      - 35,665
+   * - :doc:`full-01 <full-01>`
+     - 4be6dcb
+     - detailed placement
+     - +3.6
+     - 0
+     - -0.5 (ideal clocks)
+     - not run
+     - not run
+     - 34,273
+   * - :doc:`full-01 <full-01>`
+     - 4be6dcb
+     - clock tree
+     - -13.9
+     - -59
+     - +11.3
+     - not run
+     - not run
+     - 35,386
+   * - :doc:`full-01 <full-01>`
+     - 4be6dcb
+     - global route, 50 iterations, stopped
+     - not run
+     - not run
+     - not run
+     - 16,828 in the first pass
+     - not run
+     - 35,386
+   * - :doc:`full-01 <full-01>`
+     - 54b7dae (branch from 4be6dcb)
+     - global route, overflow kept after 5 iterations
+     - -47.2
+     - -271
+     - +8.0
+     - 371
+     - not run
+     - 35,428
