@@ -172,3 +172,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 371
      - not run
      - 35,428
+   * - :doc:`full-01 <full-01>`
+     - 54b7dae (branch from 4be6dcb)
+     - detailed route, one iteration, then GDS and views
+     - -53.7
+     - -1226
+     - -15.3
+     - 371 kept
+     - 29,927 router markers
+     - 35,428
