@@ -152,3 +152,55 @@ at placement. The 63 wire shapes in M7 bands have not been looked at yet.
 The bands are routing obstructions, so the router should count each of them
 among its markers. The ECO stage passed the routed database on unchanged, as
 the pass asks.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/neptunite_int.toml -j 8`` ran on the GDS and database
+of this pass, beside the views, and the own checks ran beside it as separate
+``make`` targets. The steps of ``make signoff`` were run that way to fit the
+session, in a checkout whose stages up to the clock tree had been carried over
+with their stamps.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 96 s
+   FAIL  structure    6 of 7 items passed, 114 s
+   PASS  bench        13 of 13 items passed, 155 s
+   OPEN  gatesim      16 of 18 items passed, 596 s
+           fail synth/test=ring: ... step 5: energy_partial 0000000000000000, expected e09acdb429a8d804
+   OPEN  lvs          6 of 7 items passed, 1088 s
+           fail shorts: 1549 shorts: VDD to VSS to _000044_ to _000060_, ...
+   OPEN  electrical   7 of 13 items passed, 1947 s
+           fail slew/func/SS: 92 pins over; worst place8176/A 0.4219 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1951 s
+           fail setup/func/SS: -0.053709 ns (at least 0), lanes[1].u_lane.old_position[33]_reg/QN to lanes[1].u_lane.drift_record[61]_reg/D
+           fail hold/func/FF: -0.013404 ns (at least 0), u_migration_in.u_port.skid_data[105]_reg/QN to lanes[1]...high_reg/SI
+   OPEN  drc          3 of 18 items passed, 2467 s
+           note: 59968 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Structure, antenna, placement, equivalence, grid, crossings, macros, rtl,
+parasitics, corners and power failed only on a pending row that had nothing
+left under it, so signoff/pending no longer lists them. The gate-level ring
+run fails on the synthesized netlist as well as the final one, so the fault
+lies before layout. It is not found yet. IR drop, clocks, routing, the SDC
+checks and the record had not reported when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - floorplan (``make check_floorplan``)
+     - passed
+   * - four-state reset (``make reset_x``)
+     - passed
+   * - scan shift (``make scan_shift``)
+     - passed, nine chains (eight of 1,339 or 1,340 flops, one of 1,199)
+   * - targets (``make check_targets``)
+     - failed: 7 nets with wires in the reserved M7 bands. SLVT 4.9%, lane
+       register fanout 17, pins on their edges.
+
+The routed layout (M1 to M6 shown):
+
+.. image:: full-01.png
