@@ -36,12 +36,12 @@ reset run and the scan shift through all nine chains passed, and the targets
 check missed the M7 reservation (7 nets with wires in a band). The sign-off run
 (`signoff run`, every group, both modes, every corner) passed design, size,
 bench, coverage and mutants. Structure, antenna, placement, equivalence, grid,
-crossings, macros, rtl, parasitics, corners and power passed every item but
-one pending row that had nothing left under it. Gate-level simulation (the
-ring run, on both netlists), LVS (1,549 shorts), DRC (15 rules), slack and
-the electrical limits failed, with the figures below. IR drop, clocks, routing,
-the SDC checks and the record had not reported when these results were
-written, so this README gives no verdict line for the run.
+crossings, macros, rtl, parasitics, corners, power and the SDC checks passed
+every item but one pending row that had nothing left under it. Gate-level
+simulation (the ring run, on both netlists), LVS (1,549 shorts), DRC (15
+rules), slack, the electrical limits and the clock-pin slew failed, with the
+figures below. IR drop, routing and the record had not reported when these
+results were written, so this README gives no verdict line for the run.
 Every miss stands in `signoff/pending` with its figure.
 
 Synthesis now maps the atom store as a module of its own, which keeps each
@@ -79,7 +79,8 @@ test.
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen | a90eed9, run place-04 |
 | SLVT share of cells | 35% | 4.9% after routing | 54b7dae, run full-01 |
 | Lane register fanout after routing | 32 sink pins | 17 | 54b7dae, run full-01 (route stage check) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 20.6 ps after the tree, 35.3 ps routed | 4be6dcb and 54b7dae, run full-01 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 20.6 ps after the tree; routed, met in the sign-off clocks check (35.3 ps by the route stage's own estimate) | 4be6dcb and 54b7dae, run full-01 |
+| Clock-pin slew at TT | 60 ps | 202.8 ps, 211 of 11,938 pins over (tree of cts-03) | 54b7dae, run full-01, `signoff run` |
 | Global route overflow | none | 16,828 in the first pass; 371 kept after five iterations | 4be6dcb and 54b7dae, run full-01 |
 | DRC after detailed routing | clean | 29,927 router markers after one iteration | 54b7dae, run full-01 |
 | Signal wires in the reserved M7 bands | none | 63 shapes | 54b7dae, run full-01 |
