@@ -186,8 +186,9 @@ run fails on the synthesized netlist as well as the final one, so the fault
 lies before layout. It is not found yet. The SDC checks then passed every
 item but their stale pending rows, and the clocks check met the port-register
 bound but found the clock-pin slew at TT at 202.8 ps against 60 (211 of
-11,938 pins), from the tree of cts-03 that this pass used. IR drop, routing
-and the record had not reported when this record was written.
+11,938 pins), from the tree of cts-03 that this pass used. IR drop passed every
+item but its stale pending row. Routing and the record had not reported when
+this record was written.
 
 .. list-table::
    :header-rows: 1

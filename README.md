@@ -40,8 +40,8 @@ crossings, macros, rtl, parasitics, corners, power and the SDC checks passed
 every item but one pending row that had nothing left under it. Gate-level
 simulation (the ring run, on both netlists), LVS (1,549 shorts), DRC (15
 rules), slack, the electrical limits and the clock-pin slew failed, with the
-figures below. IR drop, routing and the record had not reported when these
-results were written, so this README gives no verdict line for the run.
+figures below. IR drop passed every item but its stale pending row. Routing
+and the record had not reported when these results were written, so this README gives no verdict line for the run.
 Every miss stands in `signoff/pending` with its figure.
 
 Synthesis now maps the atom store as a module of its own, which keeps each
@@ -86,7 +86,7 @@ test.
 | Signal wires in the reserved M7 bands | none | 63 shapes | 54b7dae, run full-01 |
 | Gate-level simulation (sign-off) | every bench run | 16 of 18 items, `test=ring` fails on both netlists | 54b7dae, run full-01, `signoff run` |
 | LVS | clean | 1,549 shorts | 54b7dae, run full-01, `signoff run` |
-| Static IR drop per rail | 3% | not reported before the session ended | 54b7dae, run full-01, `signoff run` |
+| Static IR drop per rail | 3% | within the limit: the sign-off ir check passed every item but its stale pending row | 54b7dae, run full-01, `signoff run` |
 | Sign-off verdict | SIGNOFF PASS | no verdict line yet (see Status) | 54b7dae, run full-01, `signoff run` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
