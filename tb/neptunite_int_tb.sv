@@ -881,7 +881,8 @@ module neptunite_int_tb;
                            l, lane_accepted[l], lane_order[l].size()));
         if (current_step > 0 && emigrants_seen != emigrant_total[current_step])
           fail($sformatf("energy_partial_valid after %0d of %0d emigrants", emigrants_seen, emigrant_total[current_step]));
-        expected = (current_step == 0) ? 64'h0 : partial_table[current_step];
+        // The load and a step past the case integrate no atom, and the case gives no partial for either
+        expected = (current_step == 0 || current_step > step_count) ? 64'h0 : partial_table[current_step];
         if (energy_partial != expected)
           fail($sformatf("energy_partial %016x, expected %016x", energy_partial, expected));
         last_partial = energy_partial;
