@@ -431,6 +431,74 @@ foreach entry $sram_buffers {
 }
 detailed_placement
 
+# PORT REGISTER TRIM
+# The balance aims at the SS mean and moves whole leaves, and the delay cells
+# scale otherwise than the buffers between corners, so single port registers
+# can still lie over 30 ps from the mean at one corner. Each port register
+# more than 20 ps from the mean at either corner moves to the net of its own
+# branch within 40 um that brings it nearest the mean at both. Only nets
+# that drive registers alone take one, so no loop can form, and a gated
+# register stays behind its own gate.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner {ss ff} {
+    set mean($corner) [expr {[mean_of [lmap {pin corners} $latencies {dict get $corners $corner}]] * 1e12}]
+  }
+  set domains {}
+  set leaves {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net domain
+    dict set domains $net $domain
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![leaf_net $net]} continue
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves $domain [list $net [net_arrival $net ss] [net_arrival $net ff] $x $y]
+  }
+
+  set moves {}
+  set worst 0.0
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_pins [get_full_name $pin]]} continue
+    set arrival_ss [expr {[dict get $corners ss] * 1e12}]
+    set arrival_ff [expr {[dict get $corners ff] * 1e12}]
+    set error [expr {max(abs($arrival_ss - $mean(ss)), abs($arrival_ff - $mean(ff)))}]
+    set worst [expr {max($worst, $error)}]
+    if {$error <= 20.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![dict exists $domains $net] || ![dict exists $leaves [dict get $domains $net]]} continue
+    # The register's own wire is taken to stay as it is.
+    set wire_ss [expr {$arrival_ss - [net_arrival $net ss]}]
+    set wire_ff [expr {$arrival_ff - [net_arrival $net ff]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_score [expr {$error - 5.0}]
+    foreach entry [dict get $leaves [dict get $domains $net]] {
+      lassign $entry candidate net_ss net_ff net_x net_y
+      if {$candidate eq $net} continue
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      if {$distance > 40.0} continue
+      set score [expr {max(abs($net_ss + $wire_ss - $mean(ss)), abs($net_ff + $wire_ff - $mean(ff))) + 0.2 * $distance}]
+      if {$score < $best_score} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $iterm $best]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "port register trim %d: port registers up to %.1f ps from the mean at SS or FF, %d moved" \
+    $round $worst [llength $moves]]
+  if {![llength $moves]} break
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the register nearest the mean arrival.
 source $::env(SDC)
