@@ -436,9 +436,9 @@ detailed_placement
 # scale otherwise than the buffers between corners, so single port registers
 # can still lie over 30 ps from the mean at one corner. Each port register
 # more than 20 ps from the mean at either corner moves to the net of its own
-# branch within 40 um that brings it nearest the mean at both. Only nets
-# that drive registers alone take one, so no loop can form, and a gated
-# register stays behind its own gate.
+# branch within 40 um that brings it nearest the mean at both, at any level
+# of the branch. A register drives no clock, so no loop can form, and a
+# gated register stays behind its own gate.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -446,14 +446,14 @@ for {set round 1} {$round <= 2} {incr round} {
     set mean($corner) [expr {[mean_of [lmap {pin corners} $latencies {dict get $corners $corner}]] * 1e12}]
   }
   set domains {}
-  set leaves {}
+  set branch_nets {}
   foreach entry [clock_tree_nets] {
     lassign $entry net domain
     dict set domains $net $domain
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![leaf_net $net]} continue
+    if {$driver eq "NULL" || [string match sram_clock_* [$net getName]]} continue
     lassign [$driver getAvgXY] found x y
-    dict lappend leaves $domain [list $net [net_arrival $net ss] [net_arrival $net ff] $x $y]
+    dict lappend branch_nets $domain [list $net [net_arrival $net ss] [net_arrival $net ff] $x $y]
   }
 
   set moves {}
@@ -467,14 +467,14 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$error <= 20.0} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {![dict exists $domains $net] || ![dict exists $leaves [dict get $domains $net]]} continue
+    if {![dict exists $domains $net] || ![dict exists $branch_nets [dict get $domains $net]]} continue
     # The register's own wire is taken to stay as it is.
     set wire_ss [expr {$arrival_ss - [net_arrival $net ss]}]
     set wire_ff [expr {$arrival_ff - [net_arrival $net ff]}]
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_score [expr {$error - 5.0}]
-    foreach entry [dict get $leaves [dict get $domains $net]] {
+    foreach entry [dict get $branch_nets [dict get $domains $net]] {
       lassign $entry candidate net_ss net_ff net_x net_y
       if {$candidate eq $net} continue
       set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
