@@ -78,6 +78,7 @@ if {[catch {
   # adjustment, which the database does not keep.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M6 0.10
   global_route -start_incremental
   repair_design
   # Setup is repaired by sizing and Vt alone. A rebuffered net reads its

@@ -25,6 +25,11 @@ puts "nets renamed apart from an instance: $renamed"
 # M9 carry the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over the macros M6 is the only horizontal layer, and the pin channels feed
+# it from both sides. At 0.25 the first pass overflowed 1,073 edges, most on
+# M4 and M2 at the macro edges where routes were pushed off M6. At 0.10 it
+# left 144, and three more iterations none.
+set_global_routing_layer_adjustment M6 0.10
 
 # The M7 bands reserved for the top level are routing obstructions. The
 # router must see every one of them as lost capacity.
