@@ -5,6 +5,10 @@ BACKEND_SETTINGS = $(OPENROAD_VERSION) $(THREADS)
 # stop, or allow for a first pass that keeps global-route overflow
 export ROUTE_OVERFLOW ?= stop
 ROUTE_SETTINGS = $(BACKEND_SETTINGS) $(ROUTE_OVERFLOW)
+# Detailed routing is most of the back end's time and scales with threads
+# where the rest does not, so it takes more of the machine.
+export ROUTE_THREADS ?= 12
+DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS)
 export ECO_SPEF ?=
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -36,14 +40,14 @@ global_route: cts
 	  -- $(OPENROAD) flow/global_route.tcl
 
 route: global_route
-	@$(STAGE) 5_route $(RESULTS)/5_route.odb "$(ROUTE_SETTINGS)" \
+	@$(STAGE) 5_route $(RESULTS)/5_route.odb "$(DETAIL_SETTINGS)" \
 	  $(RESULTS)/5_1_global_route.odb $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/detail_route.tcl \
 	  -- $(OPENROAD) flow/detail_route.tcl
 
 # The ECO works on a copy in its own folder, so the routed database stays as
 # the route stage left it. ECO_SPEF may name sign-off's parasitics.
 eco: route
-	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(ROUTE_SETTINGS)" \
+	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS)" \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 

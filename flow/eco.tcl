@@ -1,5 +1,6 @@
 set checkpoint $::env(RESULTS)/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
 source $::env(FLOW_DIR)/backend_checks.tcl
 set ::clock_tree_built 1
 source $::env(SDC)
