@@ -8,7 +8,9 @@ ROUTE_SETTINGS = $(BACKEND_SETTINGS) $(ROUTE_OVERFLOW)
 # Detailed routing is most of the back end's time and scales with threads
 # where the rest does not, so it takes more of the machine.
 export ROUTE_THREADS ?= 12
-DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS)
+# empty: the router runs to its end; N: it stops after iteration N
+export DETAIL_ITERATIONS ?=
+DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS) $(DETAIL_ITERATIONS)
 export ECO_SPEF ?=
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

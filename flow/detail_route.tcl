@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 # The guides come from the checkpoint. Wires run on M2 to M7, as in global
 # routing, and reach the M1 pins by vias. M8 and M9 stay free for the mesh.
-# Over a global route that kept its overflow, the router stops after its
-# first iteration, which takes about an hour here, so that the first pass
-# reaches sign-off in one session. Its markers stand as found.
+# The router runs to its own end unless DETAIL_ITERATIONS stops it after
+# that iteration (0 is the first), for a pass that has to reach sign-off in
+# one session. A route over kept global-route overflow stops after the
+# first. The markers of a stopped route stand as found.
 set iteration_arguments {}
-if {$::env(ROUTE_OVERFLOW) eq "allow"} {
+if {$::env(DETAIL_ITERATIONS) ne ""} {
+  set iteration_arguments [list -droute_end_iter $::env(DETAIL_ITERATIONS)]
+} elseif {$::env(ROUTE_OVERFLOW) eq "allow"} {
   set iteration_arguments {-droute_end_iter 0}
 }
 set_routing_layers -signal M2-M7 -clock M4-M7

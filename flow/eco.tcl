@@ -50,10 +50,14 @@ if {![violations]} {
   pass_routed_database "no ECO: the routed database met setup, hold and the slew, load and fanout limits"
   exit
 }
-# Repair on a route that kept its global overflow would be judged against
-# wires that the next route replaces.
+# Repair on a route that kept its global overflow, or that the router
+# stopped early, would be judged against wires that the next route replaces.
 if {$::env(ROUTE_OVERFLOW) eq "allow"} {
   pass_routed_database "no ECO: the route kept its global-route overflow (ROUTE_OVERFLOW=allow), so the misses above stand"
+  exit
+}
+if {$::env(DETAIL_ITERATIONS) ne ""} {
+  pass_routed_database "no ECO: detailed routing stopped after iteration $::env(DETAIL_ITERATIONS) (DETAIL_ITERATIONS), so the misses above stand"
   exit
 }
 
