@@ -11,7 +11,6 @@ export QT_QPA_PLATFORM := offscreen
 export LANES ?= 2
 export THREADS ?= 8
 export SYNTH_VT ?= LVT SLVT
-export SYNTH_PERIOD_PS ?= 941
 export SDC := $(CURDIR)/constraints/func.sdc
 export RTL_FILES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
@@ -28,7 +27,7 @@ all: place
 
 synth:
 	@$(STAGE) 1_synth $(RESULTS)/1_synth.v \
-	  "$(YOSYS_VERSION) $(LANES) $(SYNTH_VT) $(SYNTH_PERIOD_PS)" \
+	  "$(YOSYS_VERSION) $(LANES) $(SYNTH_VT)" \
 	  $(RTL_FILES) flow/synth.tcl flow/synth.abc \
 	  -- yosys -c flow/synth.tcl
 

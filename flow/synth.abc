@@ -1,25 +1,25 @@
 &get -n
 &st
 &dch
-&nf {D}
+&nf
 &st
 &syn2
 &if -g -K 6
 &synch2
-&nf {D}
+&nf
 &st
 &syn2
 &if -g -K 6
 &synch2
-&nf {D}
+&nf
 &st
 &syn2
 &if -g -K 6
 &synch2
-&nf {D}
+&nf
 &put
 buffer -c
 topo
 stime -c
-upsize -c {D}
-dnsize -c {D}
+upsize -c
+dnsize -c

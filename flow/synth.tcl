@@ -101,7 +101,11 @@ set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
-abc -script $::env(FLOW_DIR)/synth.abc -D $::env(SYNTH_PERIOD_PS) \
+# The script maps and sizes for the least delay, with no target. Yosys
+# writes a -D target only into its own scripts, and sizing to the period
+# (a trial with the target written in) left placed setup 28 ps worse, since
+# ABC sees no wire, setup time or uncertainty.
+abc -script $::env(FLOW_DIR)/synth.abc \
   -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
