@@ -181,3 +181,48 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 371 kept
      - 29,927 router markers
      - 35,428
+   * - :doc:`full-02 <full-02>`
+     - 14eed15
+     - detailed placement
+     - -1.0
+     - -1
+     - -0.5 (ideal clocks)
+     - not run
+     - not run
+     - 34,329
+   * - :doc:`full-02 <full-02>`
+     - 14eed15
+     - clock tree, port register check failed
+     - -25.3
+     - -208
+     - -8.2
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`full-02 <full-02>`
+     - 2b8dcb8
+     - clock tree with the port register trim
+     - -25.3
+     - -208
+     - -8.2
+     - not run
+     - not run
+     - 35,869
+   * - :doc:`full-02 <full-02>`
+     - ad66605
+     - global route and repair
+     - -39.3
+     - -190
+     - -0.6
+     - 0
+     - not run
+     - 35,983
+   * - :doc:`full-02 <full-02>`
+     - ac82c79
+     - detailed route, stopped after its first iteration, then GDS and views
+     - -32.0
+     - -477
+     - -5.9
+     - 0
+     - 28,418 router markers
+     - 35,983

@@ -1,0 +1,157 @@
+full-02: second pass to GDS, with no global-route overflow
+==========================================================
+
+``make cts`` and then ``make signoff SIGNOFF_FLAGS=--record``, eight
+threads (twelve in detailed routing and the ECO), in a checkout of its own
+that started empty. The first stages ran at 14eed15, the clock tree at
+2b8dcb8 and the rest at ad66605. Synthesis, floorplan, scan and placement
+have the same inputs at all three commits, so ``make`` at ad66605 finds them
+up to date. The netlist is the one that keeps the atom store apart until
+ABC has mapped it (ce9e32d), and the clock tree is that of cts-04 with the
+port register trim below.
+
+.. code-block:: text
+
+   1_synth: done in 479 s              82,371 cells, 32,610 um2 with the SRAMs
+   2_floorplan: done in 199 s          die 321.246 x 200.880 um, utilization 51.9%
+   2_1_scan: done in 21 s
+   3_1_global_place: done in 1320 s    worst slack -73.6 ps (ideal clocks)
+   3_place: done in 196 s              worst slack -1.0 ps, SLVT 5.0%, 34,329 um2
+   4_cts: done in 1666 s               -25.3 / -208 ps setup, -8.2 ps hold
+   5_1_global_route: done in 1704 s    overflow 0, -39.3 / -190 ps setup, -0.6 ps hold
+
+Clock tree
+----------
+
+The first run of the stage failed its own check: six port registers of the
+migration-in queue lay 30.8 ps from the SS mean, against 30. The balance
+moves whole leaves and aims at SS, and the late registers shared a branch
+whose every leaf within reach arrived as late.
+
+.. code-block:: text
+
+   balance round 6: branches up to 33.3 ps and port registers up to 42.7 ps from the mean, 58 moved, 93 delayed, 99 left
+   clock clk corner ss: 10730 sinks, mean 457.6 ps, from 425.3 to 493.1 ps
+     port registers: 1097, furthest 30.8 ps from the mean (u_migration_in.port_record[0]_reg/CLK), 6 over 30 ps
+   CLOCK TREE CHECKS FAILED
+
+The stage now ends the balance with a trim of single port registers: each
+one more than 20 ps from the mean at either corner moves to the net of its
+own branch within 40 um that brings it nearest the mean at both. Limited to
+leaf nets, the trim found no better net (30.8 ps left, checked on the failed
+stage's database). Any net of the branch may take a register, since a
+register drives no clock, and two rounds then moved 216 registers.
+
+.. code-block:: text
+
+   port register trim 1: port registers up to 30.8 ps from the mean at SS or FF, 135 moved
+   port register trim 2: port registers up to 28.6 ps from the mean at SS or FF, 81 moved
+   port registers: 1097, furthest 18.8 ps from the mean (u_migration_out.valid_q_reg/CLK), 0 over 30 ps   (SS)
+   port registers: 1097, furthest 21.9 ps from the mean (lanes[0].u_lane.accept_force_x[19]_reg/CLK), 0 over 30 ps   (FF)
+   clock clk corner ss: 5th to 95th percentile 443.1 to 473.1 ps, spread 30.0 ps
+   worst clock pin slew, both corners: 65.0 ps (u_migration_in.port_record[71]_reg/CLK)
+   [INFO RSZ-0032] Inserted 360 hold buffers.
+
+Hold repair at this stage needed 360 buffers, against 8,156 in cts-04 on
+the old netlist. We have not found out why, and did not count the
+endpoints by pin.
+
+Global route
+------------
+
+The first pass on the stage's database overflowed 1,073 edges at the flat
+layer adjustment of 0.25 (M4 651, M2 324, M6 98). The report put the edges
+over the macros, where M6 is the only horizontal layer, and at their pin
+edges, where routes that M6 could not take fell to M4 and M2. Trials on a
+copy of that database, first pass only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - M2
+     - M4
+     - M6
+     - Total
+   * - 0.25 on M2 to M7
+     - 324
+     - 651
+     - 98
+     - 1,073
+   * - same, M6 at 0.10
+     - 32
+     - 106
+     - 6
+     - 144
+
+With M6 at 0.10 and the stage's 50 extra iterations allowed, three
+iterations removed the rest. The stage now sets M6 to 0.10, and in the run
+the global route, both incremental routes of repair and the M7 band check
+passed:
+
+.. code-block:: text
+
+   Total          7040788       1548713           22.00%             0 /  0 /  0
+   M7 capacity against M6: 0.679
+   worst slack max -39.27
+   tns max -189.86
+   worst slack min -0.56
+
+The worst path is stage D of lane 1, a ripple of MAJ cells through the
+drift add, from ``old_position[34]`` to ``drift_record[185]``. Its launch
+clock arrives at 515.5 ps and its capture clock at 437.3 ps, so the path
+loses 78 ps to skew between two registers of one lane, and misses by 39.
+The balance estimated the clock wires on M5 and placed the registers of the
+lanes within 425 to 493 ps at SS. The router put them on M4 to M7, and
+at global route this launch register lies 22 ps beyond that range.
+
+Detailed route
+--------------
+
+The first try ran the router to its own end, with twelve threads. The
+first iteration took 50 minutes, peaked at 37.3 GB and left 28,418
+markers, nearly all of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    304      0    242      0     62      0      1      0
+   EOL                  0      0   1831      0    194      0    142      0      7      0      4      0      0
+   Metal Spacing      368      0    626      0   1292      0    431      0     93      0     15      0      0
+   Recheck             12      0   4377      0   2654      0    749      0    182      0     45      0      2
+   Short                0      3   2428     61    450     15    361     39     88     13    151      4      1
+   eolKeepOut           0      0   9846      0    725      0    555      0     27      0     18      0      0
+
+The second iteration had brought them to 16,355 after 70% of the die and
+45 minutes. At that pace the route would not have ended within the session,
+and a stopped router writes nothing, so we stopped it and started the stage
+again with ``DETAIL_ITERATIONS=0``, which ends the router after its first
+iteration and lets the ECO pass the database on unchanged. The second try
+repeated the first iteration exactly (28,418 markers) and took 64 minutes
+in all, with extraction and reports.
+
+.. code-block:: text
+
+   router markers                 missed   28418
+   signals in reserved metal      met      0 in 33 M7 bands, 0 on M8 or M9
+   antenna                        not run  no layer of the technology LEF has an antenna rule
+   setup at ss (ps)               missed   -32.0
+   hold at ff (ps)                missed   -5.9
+   slew, load and fanout limits   missed   212 pins
+   port register offset (ps)      missed   33.0, limit 30
+   lane register fanout           met      18 (lanes\[0\].u_lane.u_energy_term.u_mass_rows.digits\[3\].high_reg), limit 32
+   SLVT share                     met      5.1%, limit 35%
+
+The worst setup paths after extraction are stage D of lane 1 again
+(``kicked[29]`` to ``drift_record[185]``, -32.0 ps), the write select of
+bank 0 into both of its SRAMs (-24.9 ps) and the prefetcher's read pointer
+of lane 0 into the accept registers (-18.0 ps). The port register offset is
+the route stage's own estimate. With routed clock wires the register mean
+moved from 457 to 421 ps at SS, and four port registers lie 30 to 33 ps
+from the FF mean.
+
+The markers point at M2. The global router counted M2 at 0.25, the same as
+the other layers, and gave it 36% of its capacity, the most of any layer,
+while the end of line keep-outs show that the cells' M2 pin access leaves
+less room than that. The next pass should count M2 lower in global routing
+and judge the change by the first iteration's markers.

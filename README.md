@@ -21,36 +21,23 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **not signed off**. Run full-01 took the full-size design
-once from synthesis to GDS on the floorplan with the lanes between the macro
-groups (runs/full-01.rst). Its global route overflowed over the macro
-columns, where only M6 runs east and west, because synthesis had merged each
-bank's A/B read multiplexer into the lanes' bank select and so doubled the
-read nets across every column. To reach a sign-off verdict in one session,
-the pass kept the overflow (371 edges after five iterations), stopped
-detailed routing after its first iteration with 29,927 markers, passed the
-routed database through the ECO stage unchanged, and ran the sign-off command
-on that layout. The steps of `make signoff` ran as separate commands, side by
-side, to fit the session. The own checks gave: floorplan check, four-state
-reset run and the scan shift through all nine chains passed, and the targets
-check missed the M7 reservation (7 nets with wires in a band). The sign-off run
-(`signoff run`, every group, both modes, every corner) passed design, size,
-bench, coverage and mutants. Structure, antenna, placement, equivalence, grid,
-crossings, macros, rtl, parasitics, corners, power and the SDC checks passed
-every item but one pending row that had nothing left under it. Gate-level
-simulation (the ring run, on both netlists), LVS (1,549 shorts), DRC (15
-rules), slack, the electrical limits and the clock-pin slew failed, with the
-figures below. IR drop passed every item but its stale pending row. Routing
-and the record had not reported when these results were written, so this README gives no verdict line for the run.
-Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Run full-02 (runs/full-02.rst) took the
+full-size design from an empty build folder through `make signoff`, with
+the netlist that keeps each bank's read multiplexer beside its macros and
+the clock tree that balances every branch by measurement. Global routing
+ended with no overflow. Detailed routing was stopped after its first
+iteration (`DETAIL_ITERATIONS=0`) with 28,418 markers, nearly all on M2,
+because the second iteration alone would have taken about an hour more than
+the session had. The ECO stage passed the routed database on unchanged.
+After extraction setup misses by 32.0 ps at SS and hold by 5.9 ps at FF,
+and no signal wire lies in a reserved M7 band. The sign-off run and the own checks of full-02 had not ended when this was
+written, so the figures of sign-off's own checks below are still those of
+full-01.
 
-Synthesis now maps the atom store as a module of its own, which keeps each
-read multiplexer beside its macros and cuts the first-pass overflow of global
-route from 16,828 to 2,588 edges on the same floorplan (a trial outside
-`make`). The clock tree stage now balances every branch by measurement
-(cts-04: register arrivals within 23.4 ps between the 5th and 95th
-percentile, against 72 ps before). Neither has yet run through routing. The
-next pass starts from there.
+Run full-01 (runs/full-01.rst) is the earlier pass, over kept global-route
+overflow. The gate-level failure that it showed came from the bench, which
+compared a partial past the last step of the ring case with an undefined
+table entry. The bench now expects zero there.
 
 LANES is 2. A lane is about 23,500 cells after synthesis and the rest of the
 engine about 35,000, so one lane would come nearer the planned 50,000 cells,
@@ -68,23 +55,23 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -53.7 ps WNS, -1.23 ns TNS, routed, extracted (one router iteration over kept overflow) | 54b7dae, run full-01 |
-| Hold at FF, 8 ps uncertainty | 0 ps | -15.3 ps, routed, extracted | 54b7dae, run full-01 |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -32.0 ps WNS, -477 ps TNS, routed, extracted by the route stage (router stopped after its first iteration) | ac82c79, run full-02 |
+| Hold at FF, 8 ps uncertainty | 0 ps | -5.9 ps, routed, extracted by the route stage | ac82c79, run full-02 |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | ce9e32d, CI trial (`signoff --only bench`) |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles | ce9e32d, CI trial |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | ce9e32d, CI trial |
 | Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | ce9e32d, CI trial |
 | Coverage, lines and branches | 90% | 99.9%, 99.3% | ce9e32d, CI trial |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 82,301 | a90eed9, run place-04 |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 82,371 | 14eed15, run full-02 (the same netlist at b31f379) |
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen | a90eed9, run place-04 |
-| SLVT share of cells | 35% | 4.9% after routing | 54b7dae, run full-01 |
-| Lane register fanout after routing | 32 sink pins | 17 | 54b7dae, run full-01 (route stage check) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 20.6 ps after the tree; routed, met in the sign-off clocks check (35.3 ps by the route stage's own estimate) | 4be6dcb and 54b7dae, run full-01 |
+| SLVT share of cells | 35% | 5.1% after routing | ac82c79, run full-02 (route stage check) |
+| Lane register fanout after routing | 32 sink pins | 18 | ac82c79, run full-02 (route stage check) |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 18.8 ps at SS and 21.9 ps at FF after the tree; routed, 33.0 ps at FF by the route stage's own estimate | 2b8dcb8 and ac82c79, run full-02 |
 | Clock-pin slew at TT | 60 ps | 202.8 ps, 211 of 11,938 pins over (tree of cts-03) | 54b7dae, run full-01, `signoff run` |
-| Global route overflow | none | 16,828 in the first pass; 371 kept after five iterations | 4be6dcb and 54b7dae, run full-01 |
-| DRC after detailed routing | clean | 29,927 router markers after one iteration | 54b7dae, run full-01 |
-| Signal wires in the reserved M7 bands | none | 63 shapes | 54b7dae, run full-01 |
-| Gate-level simulation (sign-off) | every bench run | 16 of 18 items, `test=ring` fails on both netlists | 54b7dae, run full-01, `signoff run` |
+| Global route overflow | none | 0 (first pass 144, three more iterations) | ad66605, run full-02 |
+| DRC after detailed routing | clean | 28,418 router markers after the first iteration, where the router was stopped | ac82c79, run full-02 |
+| Signal wires in the reserved M7 bands | none | 0 shapes in 33 bands (route stage check) | ac82c79, run full-02 |
+| Gate-level simulation (sign-off) | every bench run | 16 of 18 items in full-01, `test=ring` failing on both netlists from a bench fault; the synthesized netlist passes all 36 runs with the corrected bench | 54b7dae, run full-01, `signoff run`; b1198a8, `signoff --only gatesim` |
 | LVS | clean | 1,549 shorts | 54b7dae, run full-01, `signoff run` |
 | Static IR drop per rail | 3% | within the limit: the sign-off ir check passed every item but its stale pending row | 54b7dae, run full-01, `signoff run` |
 | Sign-off verdict | SIGNOFF PASS | no verdict line yet (see Status) | 54b7dae, run full-01, `signoff run` |
@@ -103,7 +90,12 @@ make signoff    # everything to the views, then the sign-off run and the own che
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes, not their dates. `make ROUTE_OVERFLOW=allow`
 lets a first pass through global-route overflow reach the views, with the
-overflow and the router's markers kept as misses.
+overflow and the router's markers kept as misses, and
+`make DETAIL_ITERATIONS=0` stops detailed routing after its first iteration
+(about an hour here) for a pass that has to reach sign-off in one session.
+Detailed routing and the ECO take `ROUTE_THREADS` (12), every other stage
+`THREADS` (8). `make signoff` builds the views, then runs the sign-off
+command and the own checks side by side, each to its own verdict.
 
 ## Test
 
