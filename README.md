@@ -30,9 +30,12 @@ iteration (`DETAIL_ITERATIONS=0`) with 28,418 markers, nearly all on M2,
 because the second iteration alone would have taken about an hour more than
 the session had. The ECO stage passed the routed database on unchanged.
 After extraction setup misses by 32.0 ps at SS and hold by 5.9 ps at FF,
-and no signal wire lies in a reserved M7 band. The sign-off run and the own checks of full-02 had not ended when this was
-written, so the figures of sign-off's own checks below are still those of
-full-01.
+and no signal wire lies in a reserved M7 band. The own checks passed: the floorplan check,
+the four-state reset run, the scan shift through all nine chains and the
+targets check. The sign-off run passed every group but the open ones below
+(LVS, DRC, slack, the electrical limits and the clock-pin slew), with
+gate-level simulation now passing on both netlists. Routing, the record,
+levels, goals and faults had not reported when this was written.
 
 Run full-01 (runs/full-01.rst) is the earlier pass, over kept global-route
 overflow. The gate-level failure that it showed came from the bench, which
@@ -55,8 +58,8 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -32.0 ps WNS, -477 ps TNS, routed, extracted by the route stage (router stopped after its first iteration) | ac82c79, run full-02 |
-| Hold at FF, 8 ps uncertainty | 0 ps | -5.9 ps, routed, extracted by the route stage | ac82c79, run full-02 |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -32.0 ps WNS, 43 of 25,698 endpoints, -0.477 ns in all (router stopped after its first iteration) | ac82c79, run full-02, `signoff run` |
+| Hold at FF, 8 ps uncertainty | 0 ps | -11.6 ps at FF, 31 endpoints (migration-in inputs); -3.8 ps at SS, one endpoint | ac82c79, run full-02, `signoff run` |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | ce9e32d, CI trial (`signoff --only bench`) |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles | ce9e32d, CI trial |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | ce9e32d, CI trial |
@@ -66,15 +69,15 @@ test.
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen | a90eed9, run place-04 |
 | SLVT share of cells | 35% | 5.1% after routing | ac82c79, run full-02 (route stage check) |
 | Lane register fanout after routing | 32 sink pins | 18 | ac82c79, run full-02 (route stage check) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 18.8 ps at SS and 21.9 ps at FF after the tree; routed, 33.0 ps at FF by the route stage's own estimate | 2b8dcb8 and ac82c79, run full-02 |
-| Clock-pin slew at TT | 60 ps | 202.8 ps, 211 of 11,938 pins over (tree of cts-03) | 54b7dae, run full-01, `signoff run` |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | met in the sign-off clocks check; 18.8 ps at SS and 21.9 ps at FF after the tree by the stage's estimate | 2b8dcb8 and ac82c79, run full-02 |
+| Clock-pin slew at TT | 60 ps | 69.1 ps, 23 of 11,938 pins over | ac82c79, run full-02, `signoff run` |
 | Global route overflow | none | 0 (first pass 144, three more iterations) | ad66605, run full-02 |
-| DRC after detailed routing | clean | 28,418 router markers after the first iteration, where the router was stopped | ac82c79, run full-02 |
+| DRC after detailed routing | clean | 28,418 router markers after the first iteration, where the router was stopped; the sign-off deck finds 11 rules broken on 139 of 693 windows | ac82c79, run full-02, `signoff run` |
 | Signal wires in the reserved M7 bands | none | 0 shapes in 33 bands (route stage check) | ac82c79, run full-02 |
-| Gate-level simulation (sign-off) | every bench run | 16 of 18 items in full-01, `test=ring` failing on both netlists from a bench fault; the synthesized netlist passes all 36 runs with the corrected bench | 54b7dae, run full-01, `signoff run`; b1198a8, `signoff --only gatesim` |
-| LVS | clean | 1,549 shorts | 54b7dae, run full-01, `signoff run` |
-| Static IR drop per rail | 3% | within the limit: the sign-off ir check passed every item but its stale pending row | 54b7dae, run full-01, `signoff run` |
-| Sign-off verdict | SIGNOFF PASS | no verdict line yet (see Status) | 54b7dae, run full-01, `signoff run` |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items, both netlists | ac82c79, run full-02, `signoff run` |
+| LVS | clean | 1,701 shorts | ac82c79, run full-02, `signoff run` |
+| Static IR drop per rail | 3% | within the limit (sign-off ir check passed) | ac82c79, run full-02, `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | not yet reported (see Status) | ac82c79, run full-02, `signoff run` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
