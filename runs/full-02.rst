@@ -155,3 +155,86 @@ the other layers, and gave it 36% of its capacity, the most of any layer,
 while the end of line keep-outs show that the cells' M2 pin access leaves
 less room than that. The next pass should count M2 lower in global routing
 and judge the change by the first iteration's markers.
+
+Sign-off
+--------
+
+``make signoff`` built the views and then ran the sign-off command (six
+jobs, with ``--record``) beside the own checks. The checkout of this run
+does not lie beside the folder of the locked limits, so ``lock`` was not
+compared in it (N/A). CI compares it on every landing.
+
+.. code-block:: text
+
+   check_floorplan  PASS   scan chains 8 x 1339/1340 on clk, 1 x 1199 on cfg_clk, 0 synchronizers chained
+   reset_x          PASS   RESETX PASS: 1020 core cycles sampled
+   scan_shift       PASS   SCAN PASS: 9 chains shifted 2744 cycles
+   check_targets    PASS   m7 reservation: 33 bands, 197 nets on M7, 0 nets in a band
+
+   PASS  gatesim      18 of 18 items passed, 769 s
+   OPEN  lvs          6 of 7 items passed, 1841 s
+         fail shorts: 1701 shorts: VDD to VSS to _001219_ to _001647_, ...
+   OPEN  electrical   7 of 13 items passed, 2407 s
+         fail slew/func/SS: 126 pins over; worst _145225_/A 0.409 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 2411 s
+         fail setup/func/SS: -0.032033 ns, lanes[1].u_lane.kicked[29]_reg/QN to lanes[1].u_lane.drift_record[185]_reg/D; 43 of 25698 endpoints miss, by 0.477 ns in all
+         fail hold/func/FF: -0.011603 ns, mig_in_data[176] to u_migration_in.port_record[176]_reg/D; 31 of 25691 endpoints miss
+   PASS  ir           2 of 2 items passed, 2462 s
+   OPEN  drc          3 of 14 items passed, 3462 s
+         (11 rules, M4.S.2 124, V4.S.1-2-3 68, M4.AUX.3 66, M4.S.1 40 and others, on 139 of 693 windows)
+   OPEN  clocks       14 of 16 items passed, 3550 s
+         fail slew/func/TT: 69.122 ps (at most 60), u_migration_in.port_record[71]_reg/CLK; 23 of 11938 pins over
+
+Size, structure, design, bench, coverage, equivalence, crossings,
+placement, grid, power, macros, rtl, mutants, parasitics, corners,
+exceptions, constrained and sdc passed every item. The port skew items of
+the clocks check passed, so the port registers lie within the
+specification's 30 ps at sign-off, although the route stage's own estimate
+put four of them 30 to 33 ps from the FF mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-01
+     - full-02
+   * - global route overflow
+     - 371 kept
+     - 0
+   * - router markers after the first iteration
+     - 29,927
+     - 28,418
+   * - setup at SS (sign-off)
+     - -53.7 ps, 104 endpoints
+     - -32.0 ps, 43 endpoints
+   * - hold (sign-off)
+     - -15.3 ps at SS, -13.4 ps at FF
+     - -3.8 ps at SS, -11.6 ps at FF
+   * - clock-pin slew at TT
+     - 202.8 ps, 211 pins
+     - 69.1 ps, 23 pins
+   * - LVS shorts
+     - 1,549
+     - 1,701
+   * - DRC rules broken
+     - 15
+     - 11
+   * - signal shapes in the M7 bands
+     - 63
+     - 0
+   * - gate-level simulation
+     - 16 of 18
+     - 18 of 18
+
+What failed or went unchecked
+-----------------------------
+
+- The router was stopped after its first iteration, so LVS, DRC and the
+  slew limits judge an unfinished route, and the ECO stage did not run.
+- The hold misses at FF are migration-in inputs into their port registers.
+  Hold repair at global route used the estimated wires and left them.
+- The clock-pin slew misses were not traced. The worst pin is a
+  migration-in port register, and whether the trim's moves onto upper tree
+  nets cause them is open.
+- Routing, record, levels, goals and faults of the sign-off run had not
+  reported when this record was written.
