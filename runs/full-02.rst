@@ -236,5 +236,14 @@ What failed or went unchecked
 - The clock-pin slew misses were not traced. The worst pin is a
   migration-in port register, and whether the trim's moves onto upper tree
   nets cause them is open.
-- Routing, record, levels, goals and faults of the sign-off run had not
-  reported when this record was written.
+- Routing opened 33 of its 37 items on the unfinished route (2,641 shorts,
+  9,720 M2 end of line keep-outs and others), with no open net and no wire
+  above M7. Levels and faults had nothing to judge, and goals passed.
+- The run ended in SIGNOFF FAIL, from the record check alone: its pending
+  row stood while the run's ``--record`` wrote runs/signoff.csv. The file
+  is committed with this record, and the row is removed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL neptunite_int (not signed off): 21 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   make signoff: 1 of 6 steps failed

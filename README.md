@@ -32,10 +32,14 @@ the session had. The ECO stage passed the routed database on unchanged.
 After extraction setup misses by 32.0 ps at SS and hold by 5.9 ps at FF,
 and no signal wire lies in a reserved M7 band. The own checks passed: the floorplan check,
 the four-state reset run, the scan shift through all nine chains and the
-targets check. The sign-off run passed every group but the open ones below
-(LVS, DRC, slack, the electrical limits and the clock-pin slew), with
-gate-level simulation now passing on both netlists. Routing, the record,
-levels, goals and faults had not reported when this was written.
+targets check. The sign-off run passed 21 checks, gate-level
+simulation on both netlists among them, and left routing, DRC, LVS, slack,
+the electrical limits and the clock-pin slew open, every one on the
+pending list with its figure. It ended in SIGNOFF FAIL for one reason
+only: the pending row of the record check, which the run's own `--record`
+had just satisfied by writing runs/signoff.csv. That file is committed now
+and the row is gone, so the same layout should read SIGNOFF OPEN. This was
+not run again.
 
 Run full-01 (runs/full-01.rst) is the earlier pass, over kept global-route
 overflow. The gate-level failure that it showed came from the bench, which
@@ -77,7 +81,7 @@ test.
 | Gate-level simulation (sign-off) | every bench run | 18 of 18 items, both netlists | ac82c79, run full-02, `signoff run` |
 | LVS | clean | 1,701 shorts | ac82c79, run full-02, `signoff run` |
 | Static IR drop per rail | 3% | within the limit (sign-off ir check passed) | ac82c79, run full-02, `signoff run` |
-| Sign-off verdict | SIGNOFF PASS | not yet reported (see Status) | ac82c79, run full-02, `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: record failed on its stale pending row; open: routing, drc, lvs, slack, clocks, electrical; 21 passed | ac82c79, run full-02, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
@@ -99,6 +103,8 @@ overflow and the router's markers kept as misses, and
 Detailed routing and the ECO take `ROUTE_THREADS` (12), every other stage
 `THREADS` (8). `make signoff` builds the views, then runs the sign-off
 command and the own checks side by side, each to its own verdict.
+`runs/signoff.csv` is generated, by `make signoff SIGNOFF_FLAGS=--record`,
+and the record check compares later runs with it.
 
 ## Test
 
