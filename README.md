@@ -27,12 +27,14 @@ the netlist that keeps each bank's read multiplexer beside its macros and
 the clock tree that balances every branch by measurement. Global routing
 ended with no overflow. Detailed routing was stopped after its first
 iteration (`DETAIL_ITERATIONS=0`) with 28,418 markers, nearly all on M2,
-because the second iteration alone would have taken about an hour more than
-the session had. The ECO stage passed the routed database on unchanged.
-After extraction setup misses by 32.0 ps at SS and hold by 5.9 ps at FF,
-and no signal wire lies in a reserved M7 band. The own checks passed: the floorplan check,
-the four-state reset run, the scan shift through all nine chains and the
-targets check. The sign-off run passed 21 checks, gate-level
+because the router's second iteration alone takes about an hour here and
+the full route would not have ended within the session. The ECO stage
+passed the routed database on unchanged. The checkout moved from 14eed15 to
+ac82c79 during the run, and the stages whose inputs had not changed were
+taken over by their content hash. Sign-off's timing gives setup -32.0 ps at
+SS and hold -11.6 ps at FF, and no signal wire lies in a reserved M7 band.
+The own checks passed: the floorplan check, the four-state reset run, the
+scan shift through all nine chains and the targets check. The sign-off run passed 21 checks, gate-level
 simulation on both netlists among them, and left routing, DRC, LVS, slack,
 the electrical limits and the clock-pin slew open, every one on the
 pending list with its figure. It ended in SIGNOFF FAIL for one reason
