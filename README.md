@@ -120,9 +120,10 @@ It runs the reference model's tests, `signoff run signoff/neptunite_int.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 (which fails on an unconstrained endpoint, an SDC warning, an illegal macro or
 an unconnected supply), `signoff run --early` on the globally placed database,
-and the floorplan check. From a clean checkout at ce9e32d it took 41 minutes
-(2,440 s) on this 15-core machine, with synthesis 9 minutes and global
-placement 24, over the aim of 20.
+and the floorplan check. From a clean checkout at f6608c0, with an empty
+HOME, `.ci/run` passed in 43 minutes (2,599 s) on this 15-core machine,
+with synthesis 10 minutes and global placement about 22, over the aim of
+20.
 
 ## Tools
 
