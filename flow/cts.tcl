@@ -29,6 +29,117 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $srams]"
 
+# CLOCK GATE CLONES
+# A clock gate's enable must arrive before the gate's clock pin, and that pin
+# arrives earlier than the registers by the whole tree below the gate. In
+# full-03 lane 1's head gate drove 214 registers over 120 by 46 um; its
+# clock pin arrived about 320 ps before the registers after routing, and its
+# enable path, with 209 ps of slack on ideal clocks at placement, missed
+# setup by 28 ps. A gate whose enable has less than 350 ps of slack on ideal
+# clocks here, and more than 48 registers, is cut, by halving its registers
+# across the longer side of their box, into groups of at most 48 registers
+# and at most 60 um of half-perimeter (groups of 16 or fewer are not cut
+# further). Each group beyond the first gets a copy of the gate on the same
+# clock, enable and test enable, placed in the middle of its registers. The
+# equivalence check proves clock gates as enables, so a copy is the same
+# function as its original. Cutting every gate over 48 registers (334
+# copies) met setup after the tree, but the many branches that it gave the
+# balance left scan inputs 30 to 40 ps apart at FF and took 7,037 hold
+# buffers instead of 1,152. The RTL's gate is the weakest, ICGx1: its output
+# slew reached 104 ps at SS on 8 fF, so a gate that is cut, and each copy,
+# is an ICGx4.
+proc load_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc place_at_middle {inst iterms} {
+  lassign [load_box $iterms] x1 y1 x2 y2
+  $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc sink_groups {iterms} {
+  lassign [load_box $iterms] x1 y1 x2 y2
+  set count [llength $iterms]
+  set size [expr {($x2 - $x1 + $y2 - $y1) / double($::dbu)}]
+  if {$count <= 16 || ($count <= 48 && $size <= 60.0)} {
+    return [list $iterms]
+  }
+  set axis [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+  set half [expr {$count / 2}]
+  return [concat \
+    [sink_groups [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [sink_groups [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+# Every slack is read before the first change.
+estimate_parasitics -placement
+set enable_slack {}
+foreach inst $gates {
+  dict set enable_slack $inst [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+}
+set cloned 0
+set clones 0
+foreach inst $gates {
+  if {[dict get $enable_slack $inst] >= 350.0} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= 48} continue
+  set groups [sink_groups $sinks]
+  incr cloned
+  $inst swapMaster $strong_gate
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    incr clones
+    set clone [odb::dbInst_create $block $strong_gate "[$inst getName]_clone_$index"]
+    set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      set source [[$inst findITerm $pin] getNet]
+      if {$source eq "NULL"} {
+        error "clock gate [$inst getName] has no net on $pin"
+      }
+      [$clone findITerm $pin] connect $source
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_middle $clone $group
+  }
+  place_at_middle $inst [lindex $groups 0]
+}
+puts "clock gates cut: $cloned of [llength $gates], copies added: $clones"
+foreach inst $gates {
+  if {[dict get $enable_slack $inst] < 350.0} {
+    puts [format "  %s: enable slack %.1f ps on ideal clocks" [$inst getName] [dict get $enable_slack $inst]]
+  }
+}
+
 # TREE
 # Clock wires are estimated on M5, which has under half the resistance of the
 # platform's average. The builder finds no master for any dummy load it picks
@@ -55,25 +166,6 @@ report_cts
 # stays beside the weak gate. Then each buffer net with four loads or more
 # that is wider than 50 um is cut in two across its longer side, and the far
 # half gets a copy of the buffer, fed from the same net.
-proc load_box {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-proc place_at_middle {inst iterms} {
-  lassign [load_box $iterms] x1 y1 x2 y2
-  $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-  $inst setPlacementStatus PLACED
-}
-
-set dbu [$block getDbUnitsPerMicron]
 set queue {}
 foreach entry [lreverse [clock_tree_nets]] {
   set net [lindex $entry 0]

@@ -1,21 +1,5 @@
 &get -n
 &st
-&dch
-&nf
-&st
-&syn2
-&if -g -K 6
-&synch2
-&nf
-&st
-&syn2
-&if -g -K 6
-&synch2
-&nf
-&st
-&syn2
-&if -g -K 6
-&synch2
 &nf
 &put
 buffer -c

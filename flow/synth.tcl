@@ -104,7 +104,11 @@ close $file
 # The script maps and sizes for the least delay, with no target. Yosys
 # writes a -D target only into its own scripts, and sizing to the period
 # (a trial with the target written in) left placed setup 28 ps worse, since
-# ABC sees no wire, setup time or uncertainty.
+# ABC sees no wire, setup time or uncertainty. The script maps once: with
+# three rounds of restructuring and mapping between the first and the last
+# mapping, ABC rebuilt the drift add's parallel-prefix carry as a ripple of
+# MAJ cells (synth-02), and one mapping gave 8% fewer cells and 13.5 ps of
+# placed slack where the rounds gave -0.8 ps (synth-03).
 abc -script $::env(FLOW_DIR)/synth.abc \
   -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets

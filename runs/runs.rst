@@ -307,3 +307,21 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - sign-off deck: 7 rules, 47 markers; LVS 127 shorts
      - 36,005
+   * - :doc:`cts-05 <cts-05>`
+     - placement of synth-03; tree and global route stages as committed with the record, 4 threads
+     - clock tree, t8 (11 gates cut into 59 copies)
+     - -0.5
+     - not recorded
+     - +11.3
+     - not run
+     - not run
+     - 35,718
+   * - :doc:`cts-05 <cts-05>`
+     - placement of synth-03; tree and global route stages as committed with the record, 4 threads
+     - global route and repair, t8
+     - -12.3
+     - -16
+     - +8.0
+     - 0
+     - not run
+     - 35,753

@@ -93,3 +93,7 @@ repair, the same placement's tree passed its checks: port registers 16.4 ps
 at SS and 25.0 ps at FF from the mean, spread 26.5 ps at SS, WNS -17.6 ps
 instead of -46.4 ps, and 1,152 hold buffers instead of 4,841. full-03's tree
 has no SLVT cell on the clk tree, so the swap did not happen there.
+
+The one-pass script was taken into the flow with the clock gate copies of
+cts-05, whose trial on this placement met setup after the tree within
+0.5 ps and reached -12.3 ps after global routing and repair.
