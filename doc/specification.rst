@@ -465,10 +465,13 @@ Size
 ----
 
 The statement's estimate of about 50,000 cells assumed lanes of about 17,000
-cells. Synthesis of the frozen RTL gives 82,371 cells, because each lane is
-about 23,500 and the shared units about 35,000. One lane would come near the
-estimate, but a step of 640 atoms in about 330 cycles needs two. The corrected
-estimate is about 82,000 cells with two lanes, and about 58,500 with one.
+cells. Synthesis of the frozen RTL gives 75,597 cells with the flow's one-pass
+ABC script (82,371 with the earlier script of three mapping rounds, whose
+netlist full-02 and full-03 placed), because each lane is about 23,500 cells
+and the shared units, the two prefetchers among them, about 30,000. One lane
+with its prefetcher would come near the estimate, but a step of 640 atoms in
+about 330 cycles needs two. The corrected estimate is about 76,000 cells with
+two lanes, and about 50,000 with one.
 
 .. list-table::
    :header-rows: 1
@@ -476,38 +479,41 @@ estimate is about 82,000 cells with two lanes, and about 58,500 with one.
    * - Unit
      - Cells
    * - each lane (``lanes[n].u_lane``)
-     - 23,519 and 23,520
+     - 23,475 and 23,476
    * - each prefetcher (``lanes[n].u_prefetcher``)
-     - 3,456
+     - 3,451
    * - configuration ring
-     - 4,873
+     - 4,866
    * - slot allocator
-     - 3,802
+     - 3,800
    * - migration in
-     - 3,217
+     - 3,208
    * - write crossbar
-     - 2,467
+     - 2,463
    * - step control
-     - 2,263
+     - 2,260
    * - thermostat
-     - 2,109
-   * - atom store (multiplexers around the SRAMs)
-     - 1,863
+     - 2,108
+   * - atom store (multiplexers around the SRAMs, and the eight SRAMs)
+     - 1,854
    * - energy accumulator
-     - 1,472
+     - 1,468
    * - migration out
-     - 900
+     - 898
    * - reset synchronizers
-     - 15
-   * - top level (port registers and buffers, ties, merged registers)
-     - 5,439
+     - 14
+   * - top level's own cells
+     - 19
 
 The unit counts come from the per-unit mapping that synthesis writes
-(``synth_units.txt``) for the netlist of b31f379, which full-02 and full-03
-placed. That mapping runs on a hierarchical copy, so the top level is the
-flat total less the units. The floorplan adds 8,463 tap cells, and the tree
-and repair about 5,500 clock, repair and hold cells, so that full-03 held
-96,296 placed instances after its clock tree stage.
+(``synth_units.txt``): Yosys's default ABC script on a hierarchical copy,
+about 76,800 cells in all. The flat netlist is mapped by the flow's own
+script, so its total differs from the copy's by the mapping and is not split
+by unit. An earlier version of the per-unit count also counted each
+submodule's instance line once, 140 cells too many in all; the table has the
+corrected count. The floorplan adds 8,456 tap and end cells, and full-03's
+tree and repair added about 5,500 clock, repair and hold cells, so that it
+held 96,296 placed instances after its clock tree stage.
 
 Floorplan
 ---------
@@ -607,6 +613,17 @@ must each arrive within 30 ps of that mean. We balance the tree to meet this
 bound and give the port registers no early branch, which would break it. The
 SRAM clock pins are tapped early, to meet their 50 ps input hold without strings
 of hold buffers.
+
+A clock gate's enable must arrive before the gate's clock pin, which is early
+by the tree below the gate. The tree stage therefore cuts each gate whose
+enable has under 350 ps of slack on ideal clocks at placement, and that drives
+more than 48 registers, into copies on the same clock, enable and test
+enable, each in the middle of at most 48 of its registers. On the one-pass
+netlist's placement in cts-05 this cut 11 of the 70 gates (the two head
+gates, the port gates of both lanes and the two of migration in, the three
+staging gates, the step control's sum gate and the energy accumulator's pair
+gate) into 59 copies. The RTL's gates are
+ICGx1; a gate that is cut, and its copies, are ICGx4.
 
 Power grid and layers
 ---------------------

@@ -61,11 +61,13 @@ opt_clean
 tee -q -o $reports/synth_hier_stat.txt stat {*}$liberty_args -liberty $macro_lib
 design -load coarse
 
-# Each unit under the top, with the cells of everything below it.
+# Each unit under the top, with the cells of everything below it, from the
+# hierarchy table, whose lines give each module's own cells and area. A
+# module's list of submodules has a dash for the area, and is left out.
 set units {}
 set file [open $reports/synth_hier_stat.txt]
 foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(\d+)\s+\S+\s+\S+\$neptunite_int\.(\S+)$} $line -> count path]} {
+  if {[regexp {^\s*(\d+)\s+[0-9.E+]+\s+\S+\$neptunite_int\.(\S+)$} $line -> count path]} {
     regexp {^(lanes\[\d+\]\.)?[^.]+} $path unit
     dict incr units $unit $count
   }
