@@ -186,14 +186,44 @@ if {[catch {
 
   # DETAILED ROUTE
   # The router can stop on a pin without an access point (DRT-1231), on a net
-  # that the ECO did not touch. Every signal wire is then removed and the whole
-  # design routed again from fresh guides, which costs a full route.
+  # that the ECO did not touch. The error names the pin only in the log, so
+  # the stage's log is read for it; that net loses its wires too, and the
+  # route runs again, up to five times. Should no pin be found, or the stop
+  # repeat, every signal wire is removed and the whole design routed again
+  # from fresh guides, which costs a full route.
   set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
-  if {[catch {detailed_route {*}$route_options} message]} {
+  set log_path [file join $::env(LOGS) 5_2_eco.log]
+  set cleared {}
+  set routed 0
+  for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
+    if {![catch {detailed_route {*}$route_options} message]} {
+      set routed 1
+      break
+    }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
+    flush stdout
+    set pin ""
+    if {[file exists $log_path]} {
+      set file [open $log_path]
+      foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
+        set pin $name
+      }
+      close $file
+    }
+    set iterm [expr {$pin eq "" ? "NULL" : [$block findITerm $pin]}]
+    if {$attempt == 6 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" ||
+        [lsearch -exact $cleared $pin] >= 0} break
+    lappend cleared $pin
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route stopped with DRT-1231 at $pin, its net [$net getName] is routed again"
+  }
+  if {!$routed} {
     puts "ECO route stopped with DRT-1231, routing every signal net again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
