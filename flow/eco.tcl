@@ -191,8 +191,10 @@ if {[catch {
   # route runs again, up to five times. Should no pin be found, or the stop
   # repeat, every signal wire is removed and the whole design routed again
   # from fresh guides, which costs a full route.
-  set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
+  # The layers come from set_routing_layers above: this router stops on
+  # -bottom_routing_layer and -top_routing_layer (DRT-0509), as the ECO of
+  # full-04's finished route did.
+  set route_options [list -output_drc $reports/5_2_eco_drc.rpt -verbose 1]
   set log_path [file join $::env(LOGS) 5_2_eco.log]
   set cleared {}
   set routed 0
