@@ -325,3 +325,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - not run
      - 35,753
+   * - :doc:`full-05 <full-05>`
+     - 004da54
+     - global route and repair (the one-pass netlist, 59 clock gate copies)
+     - -12.3
+     - -16
+     - +8.0
+     - 0
+     - not run
+     - 35,753
