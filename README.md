@@ -130,11 +130,13 @@ It runs the reference model's tests, `signoff run signoff/neptunite_int.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 (which fails on an unconstrained endpoint, an SDC warning, an illegal macro or
 an unconnected supply), `signoff run --early` on the globally placed database,
-and the floorplan check. From a clean clone at d802ead, with an empty
-HOME, `.ci/run` passed in 33 minutes (1,970 s) on this 15-core machine,
-with synthesis 7 minutes and global placement 20 (43 minutes at f6608c0,
-before the lower placement density), over the aim of
-20. At f6608c0 timing-driven global placement spent about 21 of its 25 minutes in
+and the floorplan check. From a clean clone at fc0eb86, with an empty HOME,
+`.ci/run` passed in 29 minutes (1,763 s) on this 15-core machine, with
+synthesis 5.6 minutes (333 s) and global placement 17.3 (1,036 s). It ran at
+the lowest priority beside the first stages of run full-06, so the figure is
+an upper bound. It was 33 minutes at d802ead and 43 at f6608c0. The aim of 20
+minutes is not reached: global placement is most of the time, and at f6608c0
+timing-driven global placement spent about 21 of its 25 minutes in
 single-threaded rebuffering, and synthesis about 2.3 minutes in a
 hierarchical copy that only feeds the per-unit report. A CI-only variant
 without those two (measured in parts at about 18 minutes) was not taken,
