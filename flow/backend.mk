@@ -12,6 +12,9 @@ export ROUTE_THREADS ?= 12
 export DETAIL_ITERATIONS ?=
 DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS) $(DETAIL_ITERATIONS)
 export ECO_SPEF ?=
+# 1: the ECO goes on from its metal-free round to buffering, resizing and an
+# incremental detailed route; empty: it stops after the metal-free round
+export ECO_ROUTE ?=
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -49,7 +52,7 @@ route: global_route
 # The ECO works on a copy in its own folder, so the routed database stays as
 # the route stage left it. ECO_SPEF may name sign-off's parasitics.
 eco: route
-	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS)" \
+	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS) $(ECO_ROUTE)" \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 

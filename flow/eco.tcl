@@ -7,8 +7,7 @@ source $::env(SDC)
 set block [ord::get_db_block]
 set eco $results/eco
 file mkdir $eco
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+file delete -force $eco/5_route.odb $eco/5_route_metal_free.odb
 
 # PARASITICS
 # Sign-off's extraction when ECO_SPEF names it, else the route stage's, which
@@ -18,8 +17,15 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set spef $::env(ECO_SPEF)
 }
 puts "parasitics from $spef"
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+# Resizing marks the nets at a changed cell for new estimates, which the
+# ECO has none of, so the route's parasitics are read again after each step
+# of the metal-free round. A threshold-voltage swap keeps every wire.
+proc read_route_parasitics {} {
+  global spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+read_route_parasitics
 
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -34,10 +40,13 @@ proc violations {} {
 # The routed database goes on unchanged when it needs no repair, and when a
 # repair round fails, since the session is then half edited. The reason is
 # written where the stage's misses are read.
-proc pass_routed_database {reason} {
+proc pass_routed_database {reason {source ""}} {
   global results eco reports
   puts $reason
-  file copy -force $results/5_route.odb $eco/5_route.odb
+  if {$source eq ""} {
+    set source $results/5_route.odb
+  }
+  file copy -force $source $eco/5_route.odb
   set file [open $reports/5_2_eco_checks.txt w]
   puts $file $reason
   close $file
@@ -70,7 +79,191 @@ if {$::env(DETAIL_ITERATIONS) ne "" && $route_markers} {
   exit
 }
 
+# METAL-FREE ROUND
+# In the platform's LEF an L cell and its SL twin of the same function and
+# size have the same outline, pins and obstructions; only the threshold
+# voltage layer differs. A swap between the two leaves every wire valid, so
+# this round needs no routing: setup by L to SL swaps, hold by SL to L swaps
+# on the short paths, and slew by an SL driver. The round is checked to have
+# changed nothing but threshold voltages.
+proc vt_twin {name} {
+  if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} {
+    return $twin
+  }
+  if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+proc net_connections {} {
+  set connections {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return $connections
+}
+
+# Cells that drive the clock tree keep their threshold voltage: the tree was
+# balanced with them.
+set clock_drivers {}
+foreach item [clock_tree_nets] {
+  foreach iterm [[lindex $item 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_drivers [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+proc swap_vt {inst to} {
+  set twin [vt_twin [[$inst getMaster] getName]]
+  if {$twin eq "" || ![string match *_ASAP7_75t_$to $twin]} {
+    return 0
+  }
+  replace_cell [$inst getName] $twin
+  return 1
+}
+
+# Hold: the cells on each path short of hold at either corner that are SL
+# and keep more than 40 ps of setup slack at their output go to L. A round
+# that makes the worst setup slack worse, where it is negative, is undone.
+proc hold_vt_round {} {
+  global clock_drivers
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set swapped {}
+  # Path ends are invalid once the timer runs again, so the pins come first.
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] eq "output"} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $clock_drivers [$inst getName]]} continue
+    if {[get_property $pin slack_max] < 40.0} continue
+    if {[swap_vt $inst L]} {
+      lappend swapped $inst
+    }
+  }
+  read_route_parasitics
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup_after < 0 && $setup_after < $setup_before - 0.05} {
+    foreach inst $swapped {
+      swap_vt $inst SL
+    }
+    puts [format "hold round undone: %d SL to L swaps took setup from %.1f to %.1f ps" \
+      [llength $swapped] $setup_before $setup_after]
+    return 0
+  }
+  return [llength $swapped]
+}
+
+# Slew: the driver of each net with a pin over its slew limit goes to SL.
+proc slew_vt_round {} {
+  global clock_drivers
+  tee -quiet -variable limits {report_check_types -max_slew -violators}
+  set count 0
+  foreach line [split $limits "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $clock_drivers [$inst getName]]} continue
+      incr count [swap_vt $inst SL]
+    }
+  }
+  return $count
+}
+
+# The small sizes are kept from new cells elsewhere in the flow, not from a
+# threshold-voltage twin of a cell that is already placed.
+unset_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+set places_before [cell_places]
+set connections_before [net_connections]
+puts "Metal-free round"
 if {[catch {
+repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+read_route_parasitics
+puts "after setup swaps:"
+violations
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} break
+  set count [hold_vt_round]
+  read_route_parasitics
+  puts "hold round $round: $count SL to L swaps"
+  violations
+  report_tns -min
+  if {!$count} break
+}
+puts "slew round: [slew_vt_round] L to SL swaps"
+read_route_parasitics
+
+# Only threshold voltages may have changed.
+set swaps 0
+set places_after [cell_places]
+if {[dict size $places_after] != [dict size $places_before]} {
+  error "the metal-free round changed the cell count"
+}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    error "the metal-free round removed $name"
+  }
+  set after [dict get $places_after $name]
+  if {[lrange $after 1 2] ne [lrange $place 1 2]} {
+    error "the metal-free round moved $name"
+  }
+  if {[lindex $after 0] ne [lindex $place 0]} {
+    if {[lindex $after 0] ne [vt_twin [lindex $place 0]]} {
+      error "the metal-free round made $name a [lindex $after 0], not a threshold-voltage twin of [lindex $place 0]"
+    }
+    incr swaps
+  }
+}
+if {[net_connections] ne $connections_before} {
+  error "the metal-free round changed a connection"
+}
+puts "metal-free round: $swaps threshold-voltage swaps, no cell moved or connected anew"
+} message]} {
+  pass_routed_database "metal-free round failed, the routed database goes on unchanged: [lindex [split $message "\n"] 0]"
+  exit
+}
+write_db $eco/5_route_metal_free.odb
+set metal_free $eco/5_route_metal_free.odb
+
+# ROUTED REPAIR
+# Buffers and resizing need the incremental route, which swept the whole die
+# in each iteration on full-04's finished route (about 40 minutes each), so it
+# runs only with ECO_ROUTE=1. Without it, the misses left after the
+# metal-free round stand and are written to the checks.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+if {![violations]} {
+  puts "the metal-free round met setup, hold and the slew, load and fanout limits"
+} elseif {!$routed_repair} {
+  puts "misses after the metal-free round stand: the routed repair is off (ECO_ROUTE is not 1)"
+} elseif {[catch {
   # STATE BEFORE
   # Nets whose pins change and cells that move or change lose their wires
   # later, so the connections and places are noted first.
@@ -240,8 +433,11 @@ if {[catch {
     error "the ECO left unrouted nets"
   }
 } message]} {
-  pass_routed_database "ECO failed, the routed database goes on unchanged: [lindex [split $message "\n"] 0]"
+  pass_routed_database "routed repair failed, the metal-free round's database goes on: [lindex [split $message "\n"] 0]" $metal_free
   exit
+}
+if {!$routed_repair || ![file exists $eco/5_route.odb]} {
+  file copy -force $metal_free $eco/5_route.odb
 }
 
 # EXTRACTION
