@@ -334,3 +334,30 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - not run
      - 35,753
+   * - :doc:`full-04 <full-04>`
+     - f4cf95d (full-03's global route)
+     - detailed route to the router's end (7 iterations, 2 h 4 min)
+     - -30.2
+     - not recorded
+     - -37.1 (worse of SS and FF)
+     - 0
+     - 0 router markers
+     - 36,005
+   * - :doc:`full-04 <full-04>`
+     - cdaaba2
+     - ECO: 439 hold buffers, incremental route stopped by hand after two sweeps of the die (1,277 and 502 markers, then DRT-1231); sign-off cut off with the session
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`eco-01 <eco-01>`
+     - 073acff (full-06's clock tree database, placement estimates)
+     - ECO's metal-free round: 280 threshold-voltage swaps
+     - -41.2 to -35.6
+     - not recorded
+     - -46.0 (estimates)
+     - not run
+     - not run
+     - not recorded
