@@ -258,6 +258,7 @@ set metal_free $eco/5_route_metal_free.odb
 # metal-free round stand and are written to the checks.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set eco_routed 0
 set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 if {![violations]} {
   puts "the metal-free round met setup, hold and the slew, load and fanout limits"
@@ -428,6 +429,7 @@ if {![violations]} {
     global_route -congestion_report_file $reports/5_2_eco_congestion_full.rpt
     detailed_route {*}$route_options
   }
+  set eco_routed 1
   write_db $eco/5_route.odb
   if {![design_is_routed -verbose]} {
     error "the ECO left unrouted nets"
@@ -470,6 +472,13 @@ report_lane_spread $channel
 close $channel
 
 # CHECKS
+# Without the routed repair no router ran in this session, and the markers
+# are the route stage's, counted from its report.
+if {!$eco_routed} {
+  proc router_markers {report} {
+    return $::route_markers
+  }
+}
 set file [open $reports/5_2_eco_checks.txt w]
 routed_checks $file $reports/5_2_eco_drc.rpt
 check_summary $file
