@@ -201,6 +201,15 @@ unset_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set places_before [cell_places]
 set connections_before [net_connections]
 puts "Metal-free round"
+# A cell swap tells the global router of its nets, which stops the session
+# (signal 11 in GlobalRouter::addDirtyNet, full-06) unless the router holds
+# the design, so the round runs inside an incremental global route. Its
+# guides are not used again unless the routed repair follows.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M2 0.50
+global_route -start_incremental
 if {[catch {
 repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
@@ -248,6 +257,7 @@ puts "metal-free round: $swaps threshold-voltage swaps, no cell moved or connect
   pass_routed_database "metal-free round failed, the routed database goes on unchanged: [lindex [split $message "\n"] 0]"
   exit
 }
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_metal_free_congestion.rpt
 write_db $eco/5_route_metal_free.odb
 set metal_free $eco/5_route_metal_free.odb
 
