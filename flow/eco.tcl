@@ -203,8 +203,10 @@ set connections_before [net_connections]
 puts "Metal-free round"
 # A cell swap tells the global router of its nets, which stops the session
 # (signal 11 in GlobalRouter::addDirtyNet, full-06) unless the router holds
-# the design, so the round runs inside an incremental global route. Its
-# guides are not used again unless the routed repair follows.
+# the design, so the round starts an incremental global route. The round
+# never ends it: ending it routes the swapped cells' nets again and takes
+# their detailed wires away, which in full-06 left nets without wires, a
+# clock net among them. The round checks that every net keeps its wires.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.10
@@ -252,12 +254,14 @@ dict for {name place} $places_before {
 if {[net_connections] ne $connections_before} {
   error "the metal-free round changed a connection"
 }
-puts "metal-free round: $swaps threshold-voltage swaps, no cell moved or connected anew"
+if {![design_is_routed]} {
+  error "the metal-free round left nets without wires"
+}
+puts "metal-free round: $swaps threshold-voltage swaps, no cell moved or connected anew, every net routed"
 } message]} {
   pass_routed_database "metal-free round failed, the routed database goes on unchanged: [lindex [split $message "\n"] 0]"
   exit
 }
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_metal_free_congestion.rpt
 write_db $eco/5_route_metal_free.odb
 set metal_free $eco/5_route_metal_free.odb
 
