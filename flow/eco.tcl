@@ -133,6 +133,33 @@ proc swap_vt {inst to} {
   return 1
 }
 
+# Setup: every L cell on the worst path to each endpoint short of the margin
+# goes to SL, clock-tree drivers apart. The parasitics are read again after
+# each round.
+proc setup_vt_round {margin} {
+  global clock_drivers
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 500 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] eq "output"} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $clock_drivers [$inst getName]]} continue
+    incr count [swap_vt $inst SL]
+  }
+  return $count
+}
+
 # Hold: the cells on each path short of hold at either corner that are SL
 # and keep more than 40 ps of setup slack at their output go to L. A round
 # that makes the worst setup slack worse, where it is negative, is undone.
@@ -201,23 +228,21 @@ unset_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set places_before [cell_places]
 set connections_before [net_connections]
 puts "Metal-free round"
-# A cell swap tells the global router of its nets, which stops the session
-# (signal 11 in GlobalRouter::addDirtyNet, full-06) unless the router holds
-# the design, so the round starts an incremental global route. The round
-# never ends it: ending it routes the swapped cells' nets again and takes
-# their detailed wires away, which in full-06 left nets without wires, a
-# clock net among them. The round checks that every net keeps its wires.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M2 0.50
-global_route -start_incremental
+# repair_timing stops this session on a routed database read with SPEF
+# (signal 11 in GlobalRouter::addDirtyNet, full-06), and inside an
+# incremental global route its swaps took the detailed wires off the swapped
+# cells' nets. replace_cell alone keeps them (tried on full-06's route), so
+# the round makes its own swaps and checks that every net keeps its wires.
 if {[catch {
-repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-read_route_parasitics
-puts "after setup swaps:"
-violations
+for {set round 1} {$round <= 6} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 2.0} break
+  set count [setup_vt_round 2.0]
+  read_route_parasitics
+  puts "setup round $round: $count L to SL swaps"
+  violations
+  report_tns -max
+  if {!$count} break
+}
 for {set round 1} {$round <= 3} {incr round} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} break
   set count [hold_vt_round]
