@@ -15,7 +15,32 @@ foreach blockage [$block getBlockages] {
 filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+
+# SUPPLY PINS
+# The clock tree stage marks the tree's cells dont_touch to keep them from
+# repair, and global_connect passes such cells by: full-06's final database
+# had 5,318 supply pins of tree cells on no net. The mark has done its work
+# by now, so it goes before the supply pins are tied, and no supply pin may
+# be left on no net.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$iterm getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins on no net after global_connect: [lrange $unconnected 0 4]"
+}
+puts "supply pins: every one on its net"
 
 # Each row must be covered from end to end by cells.
 set rows {}

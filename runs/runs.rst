@@ -361,3 +361,30 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not run
      - not run
      - not recorded
+   * - :doc:`full-06 <full-06>`
+     - fc0eb86, empty build folder
+     - global route and repair (equal to full-05)
+     - -12.3
+     - -16
+     - +8.0
+     - 0
+     - not run
+     - 35,753
+   * - :doc:`full-06 <full-06>`
+     - fc0eb86
+     - detailed route to the router's end (7 iterations, 1 h 34 min)
+     - -21.5
+     - -131
+     - -9.9 at FF (input ports into port registers)
+     - 0
+     - 0 router markers
+     - 35,753
+   * - :doc:`eco-02 <eco-02>`
+     - 911e2c6 (full-06's route, stage script in a folder of its own)
+     - ECO's metal-free round, own swaps: 96 threshold-voltage swaps, every net routed
+     - +5.1
+     - 0
+     - -9.9
+     - 0
+     - 0 router markers
+     - 35,753
