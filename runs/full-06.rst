@@ -89,6 +89,56 @@ A session on the route database then swapped five NAND2 cells by
 ``replace_cell`` alone, with and without the nets' guides cleared: every
 net kept its wires and ``design_is_routed`` gave 1. So the loss of wires
 comes with ``repair_timing`` or the incremental route, not with the swap.
-The round now makes its own swaps (after this run, see below).
+The round now makes its own swaps (911e2c6, after this run): on this
+route it took setup to +5.1 ps with 96 swaps, every net still routed
+(runs/eco-02.rst).
 
 The final, views and sign-off stages ran on the route database unchanged.
+
+Views
+-----
+
+Final 311 s, views 1,006 s. The views stage read every view back: func and
+shift setup and hold at SS and FF from the netlist, SPEF and SDC equal the
+database's to 0.001 ps (func SS setup -21.450 ps, func FF hold -9.876 ps).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` at b5e3240, whose
+stage inputs equal the run's (every stage up to date), in a worktree under
+/var/cache. The sign-off command took 62 minutes. Its verdict lines and
+failing items are in runs/full-06-signoff.txt; the last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL neptunite_int (not signed off): 23 passed; failed: grid, ir; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing (6 of 6), DRC (3 of 3) and LVS (7 of 7) passed on the finished
+route, as did clocks (16 of 16), gate-level simulation (18 of 18), equiv,
+power and the rest. The own checks passed: scan shift (SCAN PASS, 9 chains,
+2,744 cycles), four-state reset (RESETX PASS, 1,020 core cycles), floorplan
+and targets.
+
+- slack: setup at SS -21.45 ps, 20 of 25,757 endpoints, -0.131 ns in all
+  (``u_write_crossbar.bank_port[1].select[2]_reg`` to
+  ``u_atom_store.bank_pair[1].u_buffer_a.u_ram/wd_in[176]``); hold at FF
+  -8.5 ps, 28 endpoints, -0.049 ns, from ``mig_in_data[179]`` into
+  ``u_migration_in.port_record[179]_reg``. Both on the pending list.
+- electrical: slew over 0.32 ns on 32 pins at SS (worst ``place8709/A``,
+  0.392 ns) and 5 at TT and FF (``u_icg_clone_8/SE``, 0.378 ns). Pending.
+- grid: 5,318 supply pins of 2,659 clock tree cells on no net. The tree
+  stage marks the tree's cells dont_touch (1c43c54, which came after
+  full-03), and ``global_connect`` in the finish stage skips such cells
+  (ODB-0383, 1,001 lines in the final stage's log, which no check read).
+  Not on the pending list, so the verdict is FAIL, not OPEN.
+- ir: stopped, since the current of those cells cannot be counted.
+- lock: not applicable, because the worktree has no ``../shared`` beside
+  it; the lock was not compared in this run.
+
+The finish stage now clears the mark before ``global_connect`` and stops
+on a supply pin left on no net (abcacba); a copy without the clearing,
+run on this run's ECO database, stopped with ``5318 supply pins on no net
+after global_connect``, and the stage script itself tied every pin. Neither
+has been through sign-off yet. runs/signoff.csv was renewed by the run's
+``--record``.

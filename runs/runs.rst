@@ -388,3 +388,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers
      - 35,753
+   * - :doc:`full-06 <full-06>`
+     - b5e3240
+     - make signoff on the finished route, ECO passed by: SIGNOFF FAIL, 23 passed; failed grid, ir; open slack, electrical
+     - -21.5
+     - -131
+     - -8.5 at FF
+     - 0
+     - sign-off DRC and LVS passed; routing 6 of 6
+     - 35,753

@@ -9,12 +9,12 @@ thermostat. It is one flat ASAP7 macro, `neptunite_int`, on a 941 ps core clock
 (1.0625 GHz at SS, 0.63 V, 100 C), with eight `fakeram7_256x256` SRAMs as two
 buffers of four banks.
 
-![Routed layout](runs/full-03.png)
+![Routed layout](runs/full-06.png)
 
-The routed block of run full-03 (stage inputs of 962c6d2, router stopped
-after its second iteration): the port register strip at the west edge,
-macro group L, the lanes, macro group R and the migration strip at the east
-edge.
+The routed block of run full-06 (stage inputs of fc0eb86 up to the route,
+router run to its end with 0 markers): the port register strip at the west
+edge, macro group L, the lanes, macro group R and the migration strip at
+the east edge.
 
 The documents in `doc/` hold the Neptunite-INT specification, the
 Neptunite-INT interface (ports, registers and the ordering rules that
@@ -22,41 +22,48 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **not signed off**. Run full-03 (runs/full-03.rst) is the
-latest pass to GDS. It widened the lane region to 114 um by narrowing the
-migration strip to 12 um, placed at a target density of 0.50, counted M2 at
-half in global routing, kept registers off clock-gate and delay-cell nets in
-the port register trim, and repaired the slew limits again after timing
-repair. Global routing ended with no overflow. Detailed routing left 24,443
-markers after its first iteration (full-02: 28,418) and 3,402 after its
-second, where it was stopped (`DETAIL_ITERATIONS=1`) to leave time for
-sign-off in the session. The route was converging, and the next one must
-run to its end. The ECO passed the capped route on unchanged. The route
-stage reads setup -28.2 ps at SS, at the enable of lane 1's head gate, and
-hold -36.9 ps at SS and -24.1 ps at FF on scan inputs that repair left, and the largest
-clock-pin slew at TT is under 45 ps (69.1 ps in full-02). The views stage
-read every hand-off view back and found the flow's slack within 1 ps.
-`make signoff` at f4cf95d, a commit whose stage inputs equal the run's,
-ended in SIGNOFF OPEN with 22 checks passed and routing, DRC (7 rules, 47
-markers), LVS (127 shorts), slack and the slew limits open, each on the
-pending list; the clock checks passed, and the four own checks passed.
-Commits after f4cf95d change the clock tree stage (1c43c54), so `make` at
-the head rebuilds from the tree.
+The design is **not signed off**. Run full-06 (runs/full-06.rst) is the
+latest pass to GDS and the first from an empty build folder whose detailed
+route ran to its end: 0 router markers after seven iterations in 1 hour 34
+minutes. `make signoff` ran at b5e3240, a commit whose stage inputs equal
+the run's, and ended in SIGNOFF FAIL: 23 checks passed, grid and IR drop failed, slack
+and the slew limits open (on the pending list); the own checks (scan shift,
+four-state reset, floorplan, targets) and the views passed.
+Sign-off's DRC deck and LVS passed on the finished route (full-03's capped
+route had 47 DRC markers and 127 shorts). Open:
 
-Run full-02 (runs/full-02.rst) took the design from an empty build folder
-through `make signoff` with the router stopped after its first iteration.
-Sign-off read setup -32.0 ps at SS and hold -11.6 ps at FF, passed 21
-checks and left routing, DRC, LVS, slack, the electrical limits and the
-clock-pin slew open.
+- setup at SS, -21.5 ps over 20 endpoints into an SRAM's write data, and
+  hold at FF, -8.5 ps over 28 endpoints from input ports into port
+  registers (`mig_in_data` into `u_migration_in.port_record`);
+- slew over 0.32 ns on 32 pins at SS and 5 at TT and FF, the worst the scan
+  enable of lane 0's head gate copies;
+- the grid check, and with it IR drop, on 2,659 clock tree cells whose supply
+  pins were on no net: the tree stage marks them dont_touch and
+  `global_connect` skipped them. The finish stage now clears the mark and
+  fails on an unconnected supply pin (abcacba), after this run.
 
-Run full-01 (runs/full-01.rst) is the earlier pass, over kept global-route
-overflow. The gate-level failure that it showed came from the bench, which
-compared a partial past the last step of the ring case with an undefined
-table entry. The bench now expects zero there.
+The ECO stage passed the routed database on unchanged in this run. Its new
+metal-free round swaps threshold voltages only, since L and SL twins share
+every pin and outline; `repair_timing` stopped the session on the routed
+database, and inside an incremental global route its swaps took wires off
+their nets. With its own swaps (911e2c6), on full-06's route in a folder of
+its own, the round took setup from -21.5 to +5.1 ps with 96 swaps, every
+net still routed, and the limit misses from 32 to 10 pins
+(runs/eco-02.rst); that database has not been through sign-off. The hold
+misses at the input ports have no cell to swap and need a delay cell.
+
+The head of main rebuilds the ECO and the later stages (eco.tcl and
+finish.tcl changed after full-06); the stages up to the route are those of
+full-06.
+
+Earlier runs: full-04 (runs/full-04.rst) routed full-03's global route to 0
+markers, but its ECO and sign-off did not finish. full-03 (runs/full-03.rst)
+ended in SIGNOFF OPEN on a route stopped after its second iteration.
 
 LANES is 2. A lane is about 23,500 cells after synthesis and the rest of the
-engine about 35,000, so one lane would come nearer the planned 50,000 cells,
-but the specification's step of 640 atoms in 330 cycles needs two lanes.
+engine about 28,600 (75,597 cells in all, runs/synth-03.rst), so one lane
+would come nearer the planned 50,000 cells, but the specification's step of
+640 atoms in 330 cycles needs two lanes.
 
 ## RTL freeze
 
@@ -70,28 +77,29 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -28.2 ps WNS, 56 of 25,698 endpoints, -0.502 ns in all (lane 1 head gate enable; router capped after its second iteration) | f4cf95d, run full-03, `make signoff` |
-| Hold at FF, 8 ps uncertainty | 0 ps | -24.1 ps at FF, 95 endpoints; -36.9 ps at SS (2) and -28.0 ps at TT (3); all on scan inputs that hold repair left | f4cf95d, run full-03, `make signoff` |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | f4cf95d, run full-03, `signoff run` bench |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`), the same on both netlists | f4cf95d, run full-03 (RTL); a533c03's bench on full-02's netlists |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | f4cf95d, run full-03 |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (103 survives, argued in tests/README.rst) | f4cf95d, run full-03 |
-| Coverage, lines and branches | 90% | 99.85%, 99.34% | f4cf95d, run full-03 |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 82,371 | b31f379 netlist, runs full-02 and full-03 |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` goal passed) | f4cf95d, run full-03 |
-| SLVT share of cells | 35% | 5.3% after routing | 962c6d2, run full-03 (route stage check) |
-| Lane register fanout after routing | 32 sink pins | 17; every stage within 32 (runs/acceptance-full-03.txt) | 962c6d2 and f4cf95d, run full-03 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 35.9 ps at SS, 34.5 at TT, 34.1 at FF after routing (sign-off's own bar of 47.05 ps passed); 21.6 and 29.8 ps by the tree's estimate | f4cf95d, run full-03, `signoff run` clocks |
-| Clock-pin slew at TT | 60 ps | 38.9 ps, none over | f4cf95d, run full-03, `signoff run` |
-| Global route overflow | none | 0 (five extra iterations) | 962c6d2, run full-03 |
-| DRC after detailed routing | clean | 3,402 router markers after the second iteration, where the router was capped; the sign-off deck finds 7 rules broken, 47 markers | f4cf95d, run full-03, `signoff run` |
-| Signal wires in the reserved M7 bands | none | 0 shapes in 33 bands (route stage check and targets check) | 962c6d2, run full-03 |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items, both netlists | f4cf95d, run full-03, `signoff run` |
-| LVS | clean | 127 shorts | f4cf95d, run full-03, `signoff run` |
-| Slew at 0.32 ns | none over | 26 pins at SS, 1 at TT, 1 at FF | f4cf95d, run full-03, `signoff run` |
-| Static IR drop per rail | 3% | 1.33% VDD, 1.17% VSS | f4cf95d, run full-03, `signoff run` |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 962c6d2, run full-03 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 22 passed; open: routing, drc, lvs, slack, electrical | f4cf95d, run full-03, `make signoff` |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -21.5 ps WNS, 20 of 25,757 endpoints, -0.131 ns in all (into an SRAM's write data); +5.1 ps after the ECO's metal-free round on the stage's own extraction, not signed off (runs/eco-02.rst) | b5e3240, run full-06, `make signoff`; 911e2c6, eco-02 |
+| Hold at FF, 8 ps uncertainty | 0 ps | -8.5 ps, 28 of 25,750 endpoints, -0.049 ns in all, input ports into port registers | b5e3240, run full-06, `make signoff` |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | b5e3240, run full-06, `make signoff` |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`) | b5e3240, run full-06, `make signoff` (RTL); a533c03's bench on full-02's netlists |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | b5e3240, run full-06, `make signoff` |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | both items passed; 103 survives, argued in tests/README.rst | b5e3240, run full-06, `make signoff` |
+| Coverage, lines and branches | 90% | 3 of 3 items passed | b5e3240, run full-06, `make signoff` |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | b5e3240, run full-06, `make signoff` |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,531.9, goal passed) | b5e3240, run full-06, `make signoff` |
+| SLVT share of cells | 35% | 10.1% after routing | fc0eb86, run full-06 (route stage check) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check); the per-stage report was last made on full-03 (runs/acceptance-full-03.txt) | fc0eb86, run full-06 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 27.2 ps at SS, 23.2 at FF after routing (route stage check); sign-off's clocks check passed, 16 of 16 | fc0eb86 and b5e3240, run full-06 |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | b5e3240, run full-06, `make signoff` |
+| Global route overflow | none | 0 | fc0eb86, run full-06 |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3; 139 of 693 windows; 59,052 markers in 17 rules that stock blocks break too are not judged) | b5e3240, run full-06, `make signoff` |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | fc0eb86 and b5e3240, run full-06 |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | b5e3240, run full-06, `make signoff` |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | b5e3240, run full-06, `make signoff` |
+| Slew at 0.32 ns | none over | 32 pins at SS, 5 at TT, 5 at FF | b5e3240, run full-06, `make signoff` |
+| Supply pins tied | every cell | 5,318 pins of 2,659 clock tree cells on no net (grid check failed); fixed in the finish stage at abcacba, not yet rerun | b5e3240, run full-06, `make signoff` |
+| Static IR drop per rail | 3% | not measured: the check stopped on the untied tree cells (1.33% and 1.17% in full-03) | b5e3240, run full-06, `make signoff` |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | fc0eb86 to b5e3240, run full-06 (views stage) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed: grid, ir; open: slack, electrical | b5e3240, run full-06, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
@@ -111,7 +119,10 @@ overflow and the router's markers kept as misses, and
 `make DETAIL_ITERATIONS=N` stops detailed routing after iteration N (0 is
 the first; in full-03 the first two took 38 and 48 minutes) for a pass that
 has to reach sign-off in one session. The ECO then runs only if the capped
-route ended clean.
+route ended clean. The ECO first makes threshold-voltage swaps
+only, which keep every wire; `make ECO_ROUTE=1` lets it go on to buffers,
+resizing and an incremental detailed route, which swept the whole die in
+each iteration in full-04 (about 40 minutes each).
 Detailed routing and the ECO take `ROUTE_THREADS` (12), every other stage
 `THREADS` (8). `make signoff` builds the views, then runs the sign-off
 command and the own checks side by side, each to its own verdict.
