@@ -99,18 +99,54 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR
-repair_design
+# Limit margins. In full-06, 32 pins passed the 320 ps slew limit at SS on the
+# finished route's extraction, up to 392 ps, although every one met it on
+# this stage's estimate: weak drivers on long wires (an INVx1 across the
+# write crossbar, a register output with 16 loads) and the scan enable of
+# lane 0's head gate copies, 53 loads on one BUFx24. Repair here aims 20%
+# under the slew and load limits, so that the routed wires fit inside them.
+set limit_margin 20
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Hold margin at the input ports. In full-06 every path into this stage's
+# worst hold slack met it by 8 ps or more, and after detailed routing the
+# paths from input ports into the registers that take them missed by up to
+# 9.9 ps at FF (28 endpoints, mig_in_data into u_migration_in.port_record):
+# the port registers are clocked about 60 ps after the reference pin of the
+# port budgets, and the routed wires moved these short paths by up to 18 ps.
+# Their capture clock pins get 20 ps more hold uncertainty for this repair
+# only, and the extra is taken off again after it. This is no timing
+# exception: it asks more than the constraints do, and reports and sign-off
+# read the constraints unchanged.
+set port_hold_extra 20
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk cfg_clk scan_en rst_n cfg_rst_n}} { lappend data_inputs $port }
+}
+set port_capture_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set inst [[get_property $path_end endpoint] instance]
+  foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] { lappend port_capture_pins $pin }
+}
+set port_capture_pins [lsort -unique $port_capture_pins]
+if {![llength $port_capture_pins]} {
+  error "no register takes an input port, so the port hold margin has nothing to act on"
+}
+puts "port hold margin: [llength $port_capture_pins] capture clock pins get ${port_hold_extra} ps more hold uncertainty for the repair"
+# 8 ps is the hold uncertainty that the constraints give every clock.
+set_clock_uncertainty -hold [expr {8 + $port_hold_extra}] $port_capture_pins
 repair_timing -hold -hold_margin 8
+unset_clock_uncertainty -hold $port_capture_pins
 # Setup repair removes buffers that repair_design had placed. In full-02 it
 # left the bank select current_is_b on one BUFx5 with 148 loads, and 126 pins
 # over the 320 ps slew limit at SS, so the limits are repaired once more.
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_timing.rpt
