@@ -103,10 +103,15 @@ report_tns -min
 # finished route's extraction, up to 392 ps, although every one met it on
 # this stage's estimate: weak drivers on long wires (an INVx1 across the
 # write crossbar, a register output with 16 loads) and the scan enable of
-# lane 0's head gate copies, 53 loads on one BUFx24. Repair here aims 20%
-# under the slew and load limits, so that the routed wires fit inside them.
-set limit_margin 20
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+# lane 0's head gate copies, 53 loads over 127 um on one BUFx24. On the
+# placement estimate of full-06's global route database those three pins read
+# 304, 282 and 243 ps, so the finished route gave 1.29, 1.21 and 1.51 times
+# the estimate. Repair here aims 35% under the slew limit (208 ps, which 579
+# pins of that database missed) and 20% under the load limit, so that the
+# routed wires fit inside them.
+set slew_margin 35
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_design.rpt
@@ -128,6 +133,9 @@ set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni {clk cfg_clk scan_en rst_n cfg_rst_n}} { lappend data_inputs $port }
 }
+if {![llength $data_inputs]} {
+  error "the design has no data input port, so the port hold margin has nothing to act on"
+}
 set port_capture_pins {}
 foreach path_end [find_timing_paths -from $data_inputs -path_delay min \
                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -146,7 +154,7 @@ unset_clock_uncertainty -hold $port_capture_pins
 # Setup repair removes buffers that repair_design had placed. In full-02 it
 # left the bank select current_is_b on one BUFx5 with 148 loads, and 126 pins
 # over the 320 ps slew limit at SS, so the limits are repaired once more.
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_timing.rpt
