@@ -397,3 +397,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - sign-off DRC and LVS passed; routing 6 of 6
      - 35,753
+   * - :doc:`eco-03 <eco-03>`
+     - 2743110 (full-06's route, ECO and finish redone in its build folder)
+     - ECO's metal-free round and the tied tree cells through sign-off's slack, electrical, grid, IR, parasitics and clocks checks: PARTIAL; grid, IR, clocks, parasitics passed; setup met; hold and 10 slew pins open
+     - +5.1
+     - 0
+     - -8.5 at FF
+     - 0
+     - 0 router markers (not judged again)
+     - 35,753
