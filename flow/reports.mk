@@ -8,11 +8,11 @@ ACCEPTANCE_THREADS ?= 4
 ACCEPTANCE_ENV = ACCEPTANCE_DB=$(ACCEPTANCE_DB) ACCEPTANCE_SPEF=$(ACCEPTANCE_SPEF) \
   THREADS=$(ACCEPTANCE_THREADS)
 
-.PHONY: acceptance lane_timing lane_fanout
+.PHONY: acceptance lane_timing lane_fanout unit_cells
 
 acceptance:
 	@failed=0; \
-	for report in lane_timing lane_fanout; do \
+	for report in lane_timing lane_fanout unit_cells; do \
 	  $(MAKE) --no-print-directory $$report || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -24,3 +24,7 @@ lane_timing:
 lane_fanout:
 	@mkdir -p $(REPORTS)
 	$(ACCEPTANCE_ENV) $(OPENROAD) scripts/lane_fanout.tcl
+
+unit_cells:
+	@mkdir -p $(REPORTS)
+	$(ACCEPTANCE_ENV) $(OPENROAD) scripts/unit_cells.tcl
