@@ -10,31 +10,36 @@ interface*, and the derivation of the budgets in the *Neptunite-INT
 specification*.
 
 The block is **not signed off**. The layout figures below come from run
-full-03, which ran with the stage inputs of commit 962c6d2. Its detailed
-route was stopped after the second iteration (``make views
-DETAIL_ITERATIONS=1``) with 3,402 router markers left, and the ECO passed
-the database on unchanged, so its views describe an unfinished route. The
-sign-off of full-03 ran at f4cf95d, whose stage inputs equal the run's,
-and ended in SIGNOFF OPEN: 22 checks passed, and routing, DRC (7 rules, 47
-markers), LVS (127 shorts), slack and the slew limits are open. Figures
-taken from the earlier run full-02 (ac82c79) say so.
+full-07, which ran every stage of commit 1dbb1a9 from an empty build
+folder. Its detailed route ran to the end with 0 router markers. After the
+ECO's metal-free round the flow's extraction gives setup +2.2 ps at SS and
+hold -6.3 ps at FF. The worst hold endpoint is a scan input of lane 1
+(``lanes[1].u_lane.u_kick_x.partial_carry[39]_reg/SI``), and on data pins
+the worst is -2.6 ps, from ``force_x[14]`` into
+``lanes[0].u_lane.accept_force_x[14]_reg``. Five pins are over the 320 ps
+slew limit. They are the scan enable of the copies of lane 0's head clock
+gate, and the worst is ``lanes[0].u_lane.u_head_gate.u_icg_clone_8/SE`` at
+359 ps.
+
+The sign-off of full-07 ran at the same commit and ended in SIGNOFF FAIL:
+26 checks passed, and slack (hold at FF -6.3 ps over 25 endpoints, at TT
+-0.13 ps at one) and the slew limit (4 pins at SS and TT, 5 at FF) failed.
+Setup, DRC, LVS, routing, clocks, the grid and IR drop passed.
 
 The outline, the pins, the supply straps and the M7 bands are made by the
-floorplan stage, and no later stage moves them. In full-03 the floorplan has
-a 12 um strip at the west edge and another at the east edge (30 um in
-full-02), so the lane region between the two macro groups is 114.1 um wide
-instead of 96.1 um.
+floorplan stage, and no later stage moves them. In full-07 the floorplan has
+a 12 um strip at the west edge and another at the east edge, so the lane
+region between the two macro groups is 114.1 um wide.
 
 Pins
 ----
 
-We read every pin from the abstract of run full-03 (962c6d2). There are
+We read every pin from the abstract of run full-07 (1dbb1a9). There are
 1,141 signal pins, none of them on the north edge, each a 0.24 x 0.024 um
 stub running into the die along its layer. Positions are pin centres in um
 from the lower-left corner of the die (y on the west and east edges, x on
-the south edge). The west and east edges are exactly as in full-02. The
-south-edge pins lie 0.05 to 9.0 um further east than in full-02, because
-the clock pin stays in the middle of the wider lane region.
+the south edge). Every figure in the three tables equals the one that
+these notes gave for run full-03, so the pins have not moved since.
 
 The west edge carries the force and position ports on M4, 538 pins at 0.336
 and 0.384 um (0.369 um on average). Lane 0 takes the north part, the arrival
@@ -128,55 +133,59 @@ The sign-off configuration times the scan ports in ``func`` with the same
 ``scan_en = 0``. Paths between the clocks are bounded by one core period
 (941 ps in ``func``, 10 ns in ``shift``) and have no hold check.
 
-The table below gives the flow's figures of run full-03 (962c6d2) on the
-capped route, with the route stage's extraction. The route stage times SS
-and FF only. Its mean is taken over every register clock pin of the clock,
+The table below gives the flow's figures of run full-07 (1dbb1a9). The
+arrivals come from the route stage, which times SS and FF with its own
+extraction. Its mean is taken over every register clock pin of the clock,
 and the offset is that of the port register furthest from this mean. The
-slack by corner comes from the views stage, which timed the final database
-of the same run. The ECO and the finish stage left the route's slack
-unchanged (-28.24 ps setup and -36.87 ps hold in both reports).
+ECO only swapped threshold voltages, and every path that the route and ECO
+reports share has the same clock network delay in both, so these arrivals
+hold for the final database. The slack comes from the views stage, which
+timed the final database of the same run.
 
 ================================================================  =======  =======
 Figure (ps)                                                       SS       FF
 ================================================================  =======  =======
-mean ``clk`` arrival at its 10,730 registers                      462.6    278.7
-furthest of 1,098 ``clk`` port registers from the mean            35.9     34.1
-mean ``cfg_clk`` arrival at its 1,208 registers                   141.3    85.6
-furthest of 595 ``cfg_clk`` port registers from the mean          8.9      6.7
-worst setup slack in ``func``                                     -28.2    +154.9
-worst hold slack in ``func``                                      -36.9    -24.1
+mean ``clk`` arrival at its 10,730 registers                      464.2    276.5
+furthest of 1,100 ``clk`` port registers from the mean            26.9     24.2
+mean ``cfg_clk`` arrival at its 1,208 registers                   145.6    89.9
+furthest of 595 ``cfg_clk`` port registers from the mean          7.0      5.3
+worst setup slack in ``func``                                     +2.2     +173.9
+worst hold slack in ``func``                                      +1.9     -6.3
 ================================================================  =======  =======
 
-The specification asks for every port register within 30 ps of the mean.
-At SS 123 port registers of ``clk`` lie further out, the worst
-``pos_id[24]_reg`` at 35.9 ps, and at FF one does
-(``lanes[0].u_lane.accept_force_y[10]_reg``, 34.1 ps). Taken alone, each
-lane spreads its register arrivals at SS over 51.0 ps (lane 0) and 50.4 ps
-(lane 1) from the 5th to the 95th percentile. The route check names its
-hold line "hold at ff", but the line gives the worst over both corners, and
-the -36.9 ps lies at SS.
+The specification asks for each port register within 30 ps of the mean,
+which full-07 meets at both corners. The furthest is ``pos_x[13]_reg`` at
+SS and at FF. Taken alone, each lane spreads its register arrivals at SS
+over 42.1 ps (lane 0, 3,172 registers) and 49.9 ps (lane 1, 2,959
+registers) from the 5th to the 95th percentile.
 
-The worst setup path lies inside the block, from the migration-in queue
-(``u_migration_in.entries[425]_reg``) to the enable of lane 1's head clock
-gate, and touches no port. The route stage also found 26 pins over their
-slew, load or fanout limits, all of them over the 320 ps slew limit, the
-worst ``place10983/A`` at 350.4 ps.
+Before the ECO the route stage had setup -27.3 ps at SS, on a path from the
+input ``pos_ready[1]`` to the enable of lane 1's port clock gate
+(``lanes[1].u_lane.u_port.u_port_gate.u_icg_clone_2``). The ECO's
+metal-free round swapped 95 cells from L to SL for setup and one for slew,
+which brought setup to +2.2 ps. Hold stayed at -6.3 ps and the slew pins
+stayed over the limit, because the routed repair is off. The finish stage
+reports the same slack. The five pins over the 320 ps slew limit are the
+``SE`` pins of ``lanes[0].u_lane.u_head_gate.u_icg_clone_4`` to
+``u_icg_clone_8``, at 323.0 to 359.5 ps.
 
-We timed the views of full-03 in ``func`` with the platform's SS and FF
-libraries, to see which misses touch a port.
+We timed the views of full-07 in ``func`` with the platform's SS and FF
+libraries, to see which misses touch a port. The ECO stage's timing report
+shows the same worst paths.
 
-- At SS one input misses setup. ``energy_sum_valid`` reaches the enable of
-  ``u_step_control.u_sum_gate`` with -2.1 ps, so this input has 512.9 ps
-  outside instead of 515 ps. The clock of that gate arrives about 192 ps
-  before the reference register. Every other port meets setup.
-- At SS two endpoints miss hold, both of them scan inputs. The worst is
-  ``u_migration_in.entries[675]_reg/SI`` at -36.9 ps, whose launching flop
-  arrives 83.6 ps before it, and ``pos_z[42]_reg/SI`` misses by 3.7 ps.
-- At FF 95 endpoints miss hold, 21 of them scan inputs, the worst again
-  ``u_migration_in.entries[675]_reg/SI`` at -24.1 ps. None of them starts
-  at an input or ends at an output. With 0 ps outside the inputs meet hold
-  by at least 15.4 ps and the outputs by at least 6.3 ps
-  (``energy_partial``).
+- Setup is met at both corners. The closest port at SS is the input
+  ``mig_in_data[93]``, which reaches ``u_migration_in.port_record[93]_reg``
+  with +2.2 ps, and four more ``mig_in_data`` bits have 5.0 to 5.8 ps. The
+  closest output is ``mig_out_data[15]`` with +38.5 ps.
+- Hold is met at SS. With 0 ps outside the inputs meet it by at least
+  14.9 ps (``force_valid[1]``) and the outputs by at least 103.0 ps.
+- At FF 25 endpoints miss hold, 9 of them scan inputs, and one of them
+  starts at an input. ``force_x[14]`` reaches
+  ``lanes[0].u_lane.accept_force_x[14]_reg/D`` with -2.6 ps, so this input
+  needs at least 2.6 ps outside at FF. ``force_valid[1]`` (+0.2 ps) and
+  ``force_x[17]`` (+0.9 ps) come close, and every other input meets hold by
+  at least 18.2 ps. No miss ends at an output, and the outputs meet hold by
+  at least 51.1 ps (``cfg_out_data[7]``).
 
 Resets
 ------
@@ -211,12 +220,12 @@ during a transfer  Each side ignores the handshake while its peer is in reset,
                    so a transfer is neither repeated nor invented.
 =================  ===========================================================
 
-At sign-off of run full-02 (ac82c79) the ``core_reset`` and ``ring_reset``
-tests passed in gate-level simulation on the synthesized and on the final
-netlist. The four-state reset check on the RTL passed in the same run, with
-1,020 core cycles sampled. In full-03's sign-off (f4cf95d) gate-level
-simulation passed 18 of 18 items on both netlists, and the four-state reset
-check again sampled 1,020 core cycles and passed.
+In full-07's sign-off (1dbb1a9) gate-level simulation passed 18 of 18
+items on the synthesized and on the final netlist, the ``core_reset`` and
+``ring_reset`` tests among them.
+
+The four-state reset check of the same run passed (RESETX PASS, 1,020 core
+cycles sampled).
 
 Configuration ring
 ------------------
@@ -241,9 +250,9 @@ placement. The core flops are cut into eight strips of equal count from
 west to east, and each chain runs north through the west half of its strip
 and back through the east half, so both of its ends lie at the south edge.
 The ring chain winds over four columns. The lengths therefore change with
-every placement and must be taken from the build. Run full-03 (962c6d2)
+every placement and must be taken from the build. Run full-07 (1dbb1a9)
 chained 11,918 scan flops into the lengths below and kept 20 synchronizer
-flops off the chains, as full-02 did.
+flops off the chains.
 
 =========  ===========  =====  ============
 Chain      Clock        Flops  Output
@@ -261,10 +270,11 @@ rising edges of ``cfg_clk``. A bit reaches ``scan_out`` after as many rising
 edges as its chain has flops.
 
 ``make scan_shift`` traces every chain of the final database and shifts
-random bits through the routed netlist, with both resets held high. In run
-full-02 (ac82c79) it ended in SCAN PASS, nine chains shifted for 2,744
-cycles, and in full-03's sign-off (f4cf95d) again, 2,744 cycles. Only shift
-is checked, and no capture pattern has been run.
+random bits through the routed netlist, with both resets held high. Only
+shift is checked, and no capture pattern has been run.
+
+In full-07's sign-off (1dbb1a9) it ended in SCAN PASS, nine chains shifted
+for 2,744 cycles.
 
 Power
 -----
@@ -282,8 +292,8 @@ VSS    17      7.408 to 318.704    19.456 um
 VDD    16      10.608 to 302.448   19.456 um
 =====  ======  ==================  =========
 
-These figures are from the abstract of run full-03 (962c6d2), and they are
-the same as in full-02. The views stage of full-03 found the supply pins of
+These figures are from the abstract of run full-07 (1dbb1a9), and they are
+the same as in full-03. The views stage of full-07 found the supply pins of
 the abstract to be exactly the M9 straps of the grid. The M8 straps run
 east to west in 10 pairs at the same pitch, and the abstract carries them as
 obstructions, not pins. Below them lie M1 and M2 rails, M5 and M6 straps
@@ -291,22 +301,22 @@ every 5.4 um and 0.544 um M7 straps under the M9 straps, so no power shape
 enters a reserved band. Signals use M2 to M7 only.
 
 The specification allows a static IR drop of 3% of the supply on each rail,
-from the M9 pins inward. Sign-off of run full-03 (f4cf95d) analyzed it at
-0.7 V, with an ideal supply on every M9 strap and 84.71 mW from the workload
-test in ``func`` at TT.
+from the M9 pins inward.
+
+Sign-off of run full-07 (1dbb1a9) analyzed it statically, with an ideal
+supply on every M9 pin shape (16 for VDD, 17 for VSS) and 83.7 mW from the
+workload test in ``func``.
 
 =====  ========  =====  ================================================
 Rail   Drop      Limit  Worst point
 =====  ========  =====  ================================================
-VDD    1.333 %   3 %    9.33 mV at ``clkbuf_3_1_0_lanes[1].u_lane.u_kick_z.product_clk`` (67.662, 67.23)
-VSS    1.1713 %  3 %    8.2 mV at ``clkbuf_leaf_1_lanes[1].u_lane.accept_clk`` (48.816, 60.48)
+VDD    1.540 %   3 %    10.8 mV at ``clkbuf_0_lanes[1].u_lane.u_kick_z.product_clk`` (67.23, 73.17)
+VSS    1.269 %   3 %    8.88 mV at ``delaybuf_88_clk`` (49.086, 76.68)
 =====  ========  =====  ================================================
 
-The ir check passed, but the figure is an estimate. The SRAM power is only
-its Liberty figure with 2.5 mW per macro added, and the layout is that of
-full-03's capped route, whose LVS check found 127 shorts, some of them
-joining VDD or VSS with signal nets. The figure also assumes that the chip
-grid feeds every M9 strap.
+Any such figure is an estimate. The SRAM power is only its Liberty figure
+with 2.5 mW per macro added, and the analysis assumes that the chip grid
+feeds every M9 strap.
 
 Reserved M7 bands
 -----------------
@@ -314,8 +324,7 @@ Reserved M7 bands
 One third of the M7 tracks (pitch 0.064 um) across the block belongs to the
 top level, for the links between engines. The floorplan makes them
 full-height routing obstructions of the block, which keep its signals out.
-In run full-03 (962c6d2) it reserved 1,683 of 5,020 tracks (33.5%), as in
-full-02.
+In run full-07 (1dbb1a9) it reserved 1,683 of 5,020 tracks (33.5%).
 
 =====  ====================  ====================  ==================
 Bands  Width                 Pitch                 Span (x)
@@ -325,10 +334,10 @@ Bands  Width                 Pitch                 Span (x)
 
 The abstract drops these obstructions, so the bands are open to the top
 level. Outside them it blocks M7 only where the block has metal, its M7
-power straps and its own M7 wires. In run full-03 (962c6d2) the route stage
+power straps and its own M7 wires. In run full-07 (1dbb1a9) the route stage
 found no signal shape in the bands and none on M8 or M9, the views stage
 found no M7 obstruction of the abstract reaching into a band, and we found
-the same for all 234 M7 obstructions of the abstract against the 33 bands
+the same for all 353 M7 obstructions of the abstract against the 33 bands
 of the final DEF.
 
 SRAM model
@@ -351,7 +360,7 @@ Hand-off views
 ``make views`` (the ``7_views`` stage) empties ``build/neptunite_int/views/``
 and fills it from the final database, its parasitics and its layout. The
 same stage then reads the views back, and it fails if any check fails.
-Every file below was made by run full-03 (962c6d2) on the capped route.
+Every file below was made by run full-07 (1dbb1a9) on the finished route.
 
 ===============================  ==================================================
 File                             Content
@@ -382,18 +391,18 @@ pins, and the timing of the views. For the last, a plain STA session reads
 ``neptunite_int.v``, the SDC of the mode and ``neptunite_int.spef`` at SS and
 at FF, and its worst slack must equal the database's within 1 ps. In
 ``func`` the database's slack must also match the finish report. Every
-check of full-03 passed, with these lines among them:
+check of full-07 passed, with these lines among them:
 
 .. code-block:: text
 
-   PASS       func_ss setup                  -28.242 ps from the views, -28.242 ps from the database (1 ps allowed)
-   PASS       func_ss hold                   -36.867 ps from the views, -36.867 ps from the database (1 ps allowed)
-   PASS       func_ff setup                  154.920 ps from the views, 154.920 ps from the database (1 ps allowed)
-   PASS       func_ff hold                   -24.114 ps from the views, -24.114 ps from the database (1 ps allowed)
-   PASS       shift_ss setup                 5298.413 ps from the views, 5298.413 ps from the database (1 ps allowed)
-   PASS       shift_ss hold                  19.089 ps from the views, 19.089 ps from the database (1 ps allowed)
-   PASS       shift_ff setup                 5598.997 ps from the views, 5598.997 ps from the database (1 ps allowed)
-   PASS       shift_ff hold                  5.319 ps from the views, 5.319 ps from the database (1 ps allowed)
+   PASS       func_ss setup                  2.212 ps from the views, 2.212 ps from the database (1 ps allowed)
+   PASS       func_ss hold                   1.898 ps from the views, 1.898 ps from the database (1 ps allowed)
+   PASS       func_ff setup                  173.914 ps from the views, 173.914 ps from the database (1 ps allowed)
+   PASS       func_ff hold                   -6.339 ps from the views, -6.339 ps from the database (1 ps allowed)
+   PASS       shift_ss setup                 5256.156 ps from the views, 5256.156 ps from the database (1 ps allowed)
+   PASS       shift_ss hold                  32.436 ps from the views, 32.436 ps from the database (1 ps allowed)
+   PASS       shift_ff setup                 5573.937 ps from the views, 5573.937 ps from the database (1 ps allowed)
+   PASS       shift_ff hold                  10.153 ps from the views, 10.153 ps from the database (1 ps allowed)
 
 - The timing models cover ``func`` only. For ``shift`` the integrator
   times the netlist with ``neptunite_int_shift.sdc``. Every port has an arc
@@ -403,13 +412,20 @@ check of full-03 passed, with these lines among them:
 - The platform has no layout of the SRAM, so each SRAM is an empty cell in
   the GDS. Sign-off treats it as a black box.
 - The platform's extraction rules hold one corner, so one SPEF serves every
-  corner. It leaves 423 drivers unannotated, none of which has a load.
+  corner. In full-07 it leaves 466 drivers unannotated, none of which has
+  a load.
 - The abstract carries no antenna figures. No layer of the technology LEF
-  has an antenna rule, so the route stage of full-03 checked none.
+  has an antenna rule, so the route stage of full-07 checked none.
 - The timing models are written without the input driving cell and with no
-  clock source latency. The sessions that wrote them printed slack of their
-  own, which differs from the flow's: setup -23.95 ps and hold -32.57 ps at
-  SS, setup +86.94 ps and hold -26.00 ps at TT, and setup +125.38 ps and hold
-  -22.76 ps at FF. Their largest clock-pin slew was 47.0 ps at SS, 38.9 ps
-  at TT and 36.4 ps at FF, with the clock port driven ideally, so these are
-  no measure of the 60 ps limit at TT.
+  clock source latency. The sessions of full-07 that wrote them printed
+  slack of their own, which differs from the flow's. Their largest
+  clock-pin slew was taken with the clock port driven ideally, so it is no
+  measure of the 60 ps limit at TT.
+
+  ======  ==========  =========  ===================
+  Corner  Setup (ps)  Hold (ps)  Clock-pin slew (ps)
+  ======  ==========  =========  ===================
+  SS      +5.19       -5.94      53.8
+  TT      +126.32     -5.78      42.6
+  FF      +174.45     -9.31      38.6
+  ======  ==========  =========  ===================

@@ -466,54 +466,99 @@ Size
 
 The statement's estimate of about 50,000 cells assumed lanes of about 17,000
 cells. Synthesis of the frozen RTL gives 75,597 cells with the flow's one-pass
-ABC script (82,371 with the earlier script of three mapping rounds, whose
-netlist full-02 and full-03 placed), because each lane is about 23,500 cells
-and the shared units, the two prefetchers among them, about 30,000. One lane
-with its prefetcher would come near the estimate, but a step of 640 atoms in
-about 330 cycles needs two. The corrected estimate is about 76,000 cells with
-two lanes, and about 50,000 with one.
+ABC script, and the closed netlist of run full-07 holds 99,956 cells besides
+fill. A lane is about 20,600 cells of its own logic and registers, and a
+further 2,000 sit in its prefetcher. The shared units hold about 30,000, and
+28,700 cells are added by the flow after synthesis (clock tree, port, repair
+and hold buffers, ties, taps and end caps). One lane with its prefetcher
+would come near the statement's estimate, but a step of 640 atoms in about
+330 cycles needs two. The corrected estimate is therefore about 100,000
+placed cells with two lanes, of which 75,600 come from synthesis.
+
+The table counts the final database of run full-07 (1dbb1a9), from
+``make unit_cells`` (scripts/unit_cells.tcl). Synthesis flattens the design
+before mapping, so most logic cells carry no unit in their names. A flop goes
+to the unit of its clock gate, to the ring when it runs on ``cfg_clk``, and
+otherwise by its name. A logic cell goes to the unit whose registers, macro
+inputs and output ports it feeds, walking back through logic. A cell that
+feeds several units is counted as shared, unless a single unit feeds it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Row
      - Cells
+     - Area (um2)
    * - each lane (``lanes[n].u_lane``)
-     - 23,475 and 23,476
+     - 20,633 and 20,630
+     - 3,096 and 3,094
    * - each prefetcher (``lanes[n].u_prefetcher``)
-     - 3,451
+     - 2,040
+     - 431
    * - configuration ring
-     - 4,866
-   * - slot allocator
-     - 3,800
-   * - migration in
-     - 3,208
-   * - write crossbar
-     - 2,463
-   * - step control
-     - 2,260
+     - 5,004
+     - 800
    * - thermostat
-     - 2,108
-   * - atom store (multiplexers around the SRAMs, and the eight SRAMs)
-     - 1,854
+     - 3,633
+     - 405
+   * - write crossbar
+     - 3,011
+     - 495
+   * - migration in
+     - 2,835
+     - 612
+   * - slot allocator
+     - 2,461
+     - 415
    * - energy accumulator
-     - 1,468
+     - 2,384
+     - 293
+   * - atom store (multiplexers around the SRAMs)
+     - 1,845
+     - 174
+   * - step control
+     - 1,751
+     - 351
    * - migration out
-     - 898
+     - 884
+     - 131
    * - reset synchronizers
-     - 14
-   * - top level's own cells
-     - 19
+     - 13
+     - 2
+   * - shared between units
+     - 2,080
+     - 185
+   * - SRAM macros
+     - 8
+     - 22,344
+   * - hold buffers
+     - 10,877
+     - 1,110
+   * - end caps and taps
+     - 8,456
+     - 247
+   * - repair buffers
+     - 5,246
+     - 569
+   * - clock tree
+     - 2,659
+     - 627
+   * - port buffers
+     - 1,110
+     - 81
+   * - ties
+     - 356
+     - 16
 
-The unit counts come from the per-unit mapping that synthesis writes
-(``synth_units.txt``): Yosys's default ABC script on a hierarchical copy,
-about 76,800 cells in all. The flat netlist is mapped by the flow's own
-script, so its total differs from the copy's by the mapping and is not split
-by unit. An earlier version of the per-unit count also counted each
-submodule's instance line once, 140 cells too many in all; the table has the
-corrected count. The floorplan adds 8,456 tap and end cells, and full-03's
-tree and repair added about 5,500 clock, repair and hold cells, so that it
-held 96,296 placed instances after its clock tree stage.
+Logic that one unit computes and another registers is counted with the
+registering unit. About 1,280 cells of each lane are fed only by its
+prefetcher, and 1,018 of the energy accumulator's only by the lanes. The
+hierarchical mapping that synthesis writes for its per-unit report
+(``synth_units.txt``) gives the thermostat 2,108 cells and the energy
+accumulator 1,468, against 3,633 and 2,384 here. That copy is mapped by
+Yosys's default ABC script, not by the flow's, and the cause of the
+difference has not been traced further. Of the 10,877 hold buffers, 8,172
+lead to a scan input (counted on the same database).
 
 Floorplan
 ---------

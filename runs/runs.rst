@@ -406,3 +406,21 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers (not judged again)
      - 35,753
+   * - :doc:`full-07 <full-07>`
+     - 1dbb1a9
+     - global route and repair (limit margins, port hold margin)
+     - -21.8
+     - -265
+     - -4.7
+     - 0
+     - not run
+     - 35,909
+   * - :doc:`full-07 <full-07>`
+     - 1dbb1a9, every stage and sign-off from an empty build folder
+     - detailed route to its end, ECO's metal-free round, GDS, views, sign-off: SIGNOFF FAIL, slack (hold) and electrical (slew) failed, 26 passed
+     - +2.8
+     - 0
+     - -6.3 at FF
+     - 0
+     - 0 router markers; sign-off DRC and LVS passed
+     - 35,909

@@ -9,12 +9,12 @@ thermostat. It is one flat ASAP7 macro, `neptunite_int`, on a 941 ps core clock
 (1.0625 GHz at SS, 0.63 V, 100 C), with eight `fakeram7_256x256` SRAMs as two
 buffers of four banks.
 
-![Routed layout](runs/full-06.png)
+![Routed layout](runs/full-07.png)
 
-The routed block of run full-06 (stage inputs of fc0eb86 up to the route,
-router run to its end with 0 markers): the port register strip at the west
-edge, macro group L, the lanes, macro group R and the migration strip at
-the east edge.
+The routed block of run full-07 (every stage at 1dbb1a9 from an empty build
+folder, router run to its end with 0 markers): the port register strip at
+the west edge, macro group L, the lanes, macro group R and the migration
+strip at the east edge.
 
 The documents in `doc/` hold the Neptunite-INT specification, the
 Neptunite-INT interface (ports, registers and the ordering rules that
@@ -22,48 +22,30 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **not signed off**. Run full-06 (runs/full-06.rst) is the
-latest pass to GDS and the first from an empty build folder whose detailed
-route ran to its end: 0 router markers after seven iterations in 1 hour 34
-minutes. `make signoff` ran at b5e3240, a commit whose stage inputs equal
-the run's, and ended in SIGNOFF FAIL: 23 checks passed, grid and IR drop failed, slack
-and the slew limits open (on the pending list); the own checks (scan shift,
-four-state reset, floorplan, targets) and the views passed.
-Sign-off's DRC deck and LVS passed on the finished route (full-03's capped
-route had 47 DRC markers and 127 shorts). Open:
+The design is **not signed off**. Run full-07 (runs/full-07.rst) ran every
+stage and `make signoff` at one commit, 1dbb1a9, from an empty build folder.
+The router ended with 0 markers, and sign-off ended in SIGNOFF FAIL: 26
+checks passed, setup at every corner among them (+2.8 ps at SS), with DRC,
+LVS, routing, clocks, the grid and IR drop (1.54%). The own checks (scan
+shift, four-state reset, floorplan, targets) and the views passed. Two
+items fail and stand in signoff/pending:
 
-- setup at SS, -21.5 ps over 20 endpoints into an SRAM's write data, and
-  hold at FF, -8.5 ps over 28 endpoints from input ports into port
-  registers (`mig_in_data` into `u_migration_in.port_record`);
-- slew over 0.32 ns on 32 pins at SS and 5 at TT and FF, the worst the scan
-  enable of lane 0's head gate copies;
-- the grid check, and with it IR drop, on 2,659 clock tree cells whose supply
-  pins were on no net: the tree stage marks them dont_touch and
-  `global_connect` skipped them. The finish stage now clears the mark and
-  fails on an unconnected supply pin (abcacba), after this run.
+- hold at FF, -6.3 ps over 25 endpoints (the worst a scan input inside
+  lane 1, on data pins -2.6 ps from `force_x[14]`), and -0.13 ps at one
+  endpoint at TT. The ECO's metal-free round met setup but cannot add a
+  delay cell;
+- slew over 0.32 ns on 4 pins at SS and TT and 5 at FF, the scan enable of
+  lane 0's head gate copies, on one net of 54 pins over 127 x 36 um whose
+  wire sets the slew.
 
-The ECO stage passed the routed database on unchanged in this run. Its new
-metal-free round swaps threshold voltages only, since L and SL twins share
-every pin and outline; `repair_timing` stopped the session on the routed
-database, and inside an incremental global route its swaps took wires off
-their nets. With its own swaps (911e2c6), on full-06's route in a folder of
-its own, the round took setup from -21.5 to +5.1 ps with 96 swaps, every
-net still routed, and the limit misses from 32 to 10 pins
-(runs/eco-02.rst); that database has not been through sign-off. The hold
-misses at the input ports have no cell to swap and need a delay cell.
+The acceptance reports of full-07 (lane stage timing, lane fanout, cells by
+unit) are in runs/acceptance-full-07.txt. Release 1.0 is not marked, since
+closure is not finished.
 
-The head of main rebuilds the ECO and the later stages (eco.tcl and
-finish.tcl changed after full-06); the stages up to the route are those of
-full-06.
-
-Earlier runs: full-04 (runs/full-04.rst) routed full-03's global route to 0
-markers, but its ECO and sign-off did not finish. full-03 (runs/full-03.rst)
-ended in SIGNOFF OPEN on a route stopped after its second iteration.
-
-LANES is 2. A lane is about 23,500 cells after synthesis and the rest of the
-engine about 28,600 (75,597 cells in all, runs/synth-03.rst), so one lane
-would come nearer the planned 50,000 cells, but the specification's step of
-640 atoms in 330 cycles needs two lanes.
+LANES is 2. A lane is about 20,600 cells in the closed netlist and the
+shared units about 30,000 (doc/specification.rst, section Size), so one
+lane would come nearer the planned 50,000 cells, but the specification's
+step of 640 atoms in 330 cycles needs two lanes.
 
 ## RTL freeze
 
@@ -77,29 +59,29 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | -21.5 ps WNS, 20 of 25,757 endpoints, -0.131 ns in all (into an SRAM's write data); +5.1 ps after the ECO's metal-free round on the stage's own extraction, not signed off (runs/eco-02.rst) | b5e3240, run full-06, `make signoff`; 911e2c6, eco-02 |
-| Hold at FF, 8 ps uncertainty | 0 ps | -8.5 ps, 28 of 25,750 endpoints, -0.049 ns in all, input ports into port registers | b5e3240, run full-06, `make signoff` |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | b5e3240, run full-06, `make signoff` |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`) | b5e3240, run full-06, `make signoff` (RTL); a533c03's bench on full-02's netlists |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | b5e3240, run full-06, `make signoff` |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | both items passed; 103 survives, argued in tests/README.rst | b5e3240, run full-06, `make signoff` |
-| Coverage, lines and branches | 90% | 3 of 3 items passed | b5e3240, run full-06, `make signoff` |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | b5e3240, run full-06, `make signoff` |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,531.9, goal passed) | b5e3240, run full-06, `make signoff` |
-| SLVT share of cells | 35% | 10.1% after routing | fc0eb86, run full-06 (route stage check) |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check); the per-stage report was last made on full-03 (runs/acceptance-full-03.txt) | fc0eb86, run full-06 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 27.2 ps at SS, 23.2 at FF after routing (route stage check); sign-off's clocks check passed, 16 of 16 | fc0eb86 and b5e3240, run full-06 |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | b5e3240, run full-06, `make signoff` |
-| Global route overflow | none | 0 | fc0eb86, run full-06 |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3; 139 of 693 windows; 59,052 markers in 17 rules that stock blocks break too are not judged) | b5e3240, run full-06, `make signoff` |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | fc0eb86 and b5e3240, run full-06 |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | b5e3240, run full-06, `make signoff` |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | b5e3240, run full-06, `make signoff` |
-| Slew at 0.32 ns | none over | 32 pins at SS, 5 at TT, 5 at FF | b5e3240, run full-06, `make signoff` |
-| Supply pins tied | every cell | 5,318 pins of 2,659 clock tree cells on no net (grid check failed); fixed in the finish stage at abcacba, not yet rerun | b5e3240, run full-06, `make signoff` |
-| Static IR drop per rail | 3% | not measured: the check stopped on the untied tree cells (1.33% and 1.17% in full-03) | b5e3240, run full-06, `make signoff` |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | fc0eb86 to b5e3240, run full-06 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed: grid, ir; open: slack, electrical | b5e3240, run full-06, `make signoff` |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +2.8 ps (passed at every corner and mode); +2.2 ps on the flow's extraction after the ECO's 96 threshold-voltage swaps | 1dbb1a9, run full-07, `make signoff` |
+| Hold at FF, 8 ps uncertainty | 0 ps | -6.3 ps, 25 of 25,750 endpoints, -0.034 ns in all (worst a scan input in lane 1; data pins -2.6 ps); -0.13 ps at one endpoint at TT | 1dbb1a9, run full-07, `make signoff` |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 1dbb1a9, run full-07, `make signoff` |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 1dbb1a9, run full-07, `make signoff` |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 1dbb1a9, run full-07, `make signoff` |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | both items passed; 103 survives, argued in tests/README.rst | 1dbb1a9, run full-07, `make signoff` |
+| Coverage, lines and branches | 90% | 3 of 3 items passed | 1dbb1a9, run full-07, `make signoff` |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 1dbb1a9, run full-07, `make signoff` |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 1dbb1a9, run full-07, `make signoff` |
+| SLVT share of cells | 35% | 9.9% after routing | 1dbb1a9, run full-07 (route stage check) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-07.txt) | 1dbb1a9, run full-07 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.9 ps after routing (route stage check); sign-off's clocks check passed, 16 of 16 | 1dbb1a9, run full-07, `make signoff` |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 1dbb1a9, run full-07, `make signoff` |
+| Global route overflow | none | 0 | 1dbb1a9, run full-07 |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 1dbb1a9, run full-07, `make signoff` |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 1dbb1a9, run full-07, `make signoff` |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 1dbb1a9, run full-07, `make signoff` |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 1dbb1a9, run full-07, `make signoff` |
+| Slew at 0.32 ns | none over | 4 pins at SS, 4 at TT, 5 at FF (scan enable of lane 0's head gate copies, 0.360 ns) | 1dbb1a9, run full-07, `make signoff` |
+| Supply pins tied | every cell | every pin (grid check 7 of 7) | 1dbb1a9, run full-07, `make signoff` |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.88 mV), 83.7 mW | 1dbb1a9, run full-07, `make signoff` |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 1dbb1a9, run full-07 (views stage) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed: slack, electrical | 1dbb1a9, run full-07, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
