@@ -12,9 +12,10 @@ export ROUTE_THREADS ?= 12
 export DETAIL_ITERATIONS ?=
 DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS) $(DETAIL_ITERATIONS)
 export ECO_SPEF ?=
-# 1: the ECO goes on from its metal-free round to buffering, resizing and an
-# incremental detailed route; empty: it stops after the metal-free round
-export ECO_ROUTE ?=
+# 1: the ECO goes on from its metal-free round to delay cells and slew
+# splits at the misses and an incremental route of the nets that they
+# touch; 0: it stops after the metal-free round
+export ECO_ROUTE ?= 1
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

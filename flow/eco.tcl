@@ -291,18 +291,167 @@ write_db $eco/5_route_metal_free.odb
 set metal_free $eco/5_route_metal_free.odb
 
 # ROUTED REPAIR
-# Buffers and resizing need the incremental route, which swept the whole die
-# in each iteration on full-04's finished route (about 40 minutes each), so it
-# runs only with ECO_ROUTE=1. Without it, the misses left after the
-# metal-free round stand and are written to the checks.
+# Misses left after the metal-free round get cells of their own, each placed
+# at the pins that it serves, and only the nets whose pins changed are routed
+# again. A broad repair (repair_design and repair_timing on every net) touched
+# 990 nets on full-04's route, whose incremental route then swept the whole
+# die in each iteration. On full-07's route the misses were 25 hold endpoints
+# at FF, each with 135 ps or more of setup slack at SS, and one scan enable
+# net whose far pins missed the slew limit; the edits below are aimed at those
+# two kinds. ECO_ROUTE=0 stops after the metal-free round.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set eco_routed 0
-set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+set routed_repair [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
+# Sign-off's hold at FF equalled this stage's to 0.01 ps on full-07's route
+# (-6.339 ps both), and a rerouted net moves its endpoints by a few tenths of
+# a picosecond, so 4 ps of margin covers the reroute. The one endpoint that
+# missed at TT (-0.1 ps, accept_carry[89] of lane 1) read -0.7 ps at FF.
+set hold_margin 4.0
+# A delay cell goes only where setup at SS keeps this much slack.
+set hold_setup_floor 60.0
+
+# Loads of a net over the slew limit are split by distance from the driver:
+# those beyond half of the furthest load's distance get a buffer of their
+# own, placed on the line from the driver to their centroid where the wire
+# before it and the longest wire after it are about equal. A wire of half
+# the length carries about a quarter of the RC delay, which is what sets the
+# slew at the far pins (full-07: 54 pins over 127 x 36 um, driver near the
+# west end, 0.36 ns at the pin 114 um from it).
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return {}
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc slew_nets {} {
+  global clock_nets
+  tee -quiet -variable limits {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $limits "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    if {[dict exists $clock_nets $net_name]} continue
+    dict set nets $net_name 1
+  }
+  return [dict keys $nets]
+}
+
+proc split_far_loads {net_name index} {
+  set net [get_nets $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "net $net_name has [llength $drivers] drivers, so its loads can't be split"
+  }
+  set origin [pin_xy [lindex $drivers 0]]
+  if {$origin eq ""} {
+    error "the driver of net $net_name has no place"
+  }
+  set loads {}
+  set furthest 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set xy [pin_xy $pin]
+    if {$xy eq ""} continue
+    lappend loads [list $pin $xy]
+    set furthest [expr {max($furthest, [manhattan $origin $xy])}]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load pin xy
+    if {[manhattan $origin $xy] > $furthest / 2.0} {
+      lappend far $load
+      set sum_x [expr {$sum_x + [lindex $xy 0]}]
+      set sum_y [expr {$sum_y + [lindex $xy 1]}]
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    error "net $net_name: no far group of loads to split off"
+  }
+  set centroid [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  set best ""
+  for {set step 0} {$step <= 20} {incr step} {
+    set t [expr {$step / 20.0}]
+    set point [list [expr {[lindex $origin 0] + $t * ([lindex $centroid 0] - [lindex $origin 0])}] \
+                    [expr {[lindex $origin 1] + $t * ([lindex $centroid 1] - [lindex $origin 1])}]]
+    set after 0.0
+    foreach load $far {
+      set after [expr {max($after, [manhattan $point [lindex $load 1]])}]
+    }
+    set cost [expr {max([manhattan $origin $point], $after)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $point]
+    }
+  }
+  lassign [lindex $best 1] x y
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name \
+    -load_pins [lmap load $far {lindex $load 0}] -location [list $x $y] \
+    -buffer_name eco_split_$index -net_name eco_split_$index
+  puts [format "slew split: net %s, %d of %d loads (furthest %.1f um) to eco_split_%d at (%.1f, %.1f), wires before and after it up to %.1f um" \
+    $net_name [llength $far] [llength $loads] $furthest $index $x $y [lindex $best 0]]
+}
+
+# Each endpoint short of the hold margin at FF gets a delay cell at its pin,
+# sized to what it lacks, while setup at SS keeps its floor; an endpoint that
+# is still short in the next pass gets another. The cells' new wires have no
+# parasitics until the route, which reads their delay short, so the checks
+# after extraction decide.
+proc hold_delay_pass {pass} {
+  global hold_margin hold_setup_floor delay_index
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$hold_margin * 1e-12}]] {
+    if {![$end is_output_delay]} {
+      lappend ends [list [$end pin] [expr {[$end slack] * 1e12}]]
+    }
+  }
+  set inserted 0
+  set skipped 0
+  foreach item $ends {
+    lassign $item pin slack
+    if {[sta::pin_direction $pin] ne "input"} continue
+    if {[get_property $pin slack_max] < $hold_setup_floor} {
+      incr skipped
+      continue
+    }
+    set xy [pin_xy $pin]
+    if {$xy eq ""} continue
+    set lack [expr {$hold_margin - $slack}]
+    set cell [expr {$lack <= 10.0 ? "HB1xp67_ASAP7_75t_L" : ($lack <= 25.0 ? "HB2xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L")}]
+    incr delay_index
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin] -location $xy \
+      -buffer_name eco_hold_$delay_index -net_name eco_hold_$delay_index
+    incr inserted
+  }
+  puts "hold delay cells, pass $pass: $inserted endpoints short of $hold_margin ps at FF, $skipped left for lack of setup slack"
+  return $inserted
+}
+
+set clock_nets {}
+foreach item [clock_tree_nets] {
+  dict set clock_nets [[lindex $item 0] getName] 1
+}
+
 if {![violations]} {
   puts "the metal-free round met setup, hold and the slew, load and fanout limits"
 } elseif {!$routed_repair} {
-  puts "misses after the metal-free round stand: the routed repair is off (ECO_ROUTE is not 1)"
+  puts "misses after the metal-free round stand: the routed repair is off (ECO_ROUTE=0)"
 } elseif {[catch {
   # STATE BEFORE
   # Nets whose pins change and cells that move or change lose their wires
@@ -328,46 +477,17 @@ if {![violations]} {
   set_global_routing_layer_adjustment M6 0.10
   set_global_routing_layer_adjustment M2 0.50
   global_route -start_incremental
-  repair_design
-  # Setup is repaired by sizing and Vt alone. A rebuffered net reads its
-  # route from the global router, which is stale for any net that repair
-  # already changed in this round (RSZ-0074).
-  repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  # Sign-off read hold at FF 5.7 ps worse than the route stage in full-02
-  # (-11.6 against -5.9 ps), so the margin is that of global routing.
-  repair_timing -hold -hold_margin 8
-  repair_design
 
-  # Hold repair gave up on a few scan inputs in full-03 (RSZ-0064), such as
-  # u_migration_in.entries[675]_reg/SI at -43.6 ps after global routing.
-  # Each endpoint still short of 3 ps of hold at FF gets delay cells of its
-  # own, one at a time, while its setup slack stays above 60 ps.
-  set delay_index 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    # Path ends are invalid once the timer runs again, so the pins come first.
-    set ends {}
-    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 \
-        -endpoint_path_count 1 -sort_by_slack -slack_max 3] {
-      if {![$end is_output_delay]} {
-        lappend ends [$end pin]
-      }
-    }
-    set short {}
-    foreach pin $ends {
-      if {[sta::pin_direction $pin] ne "input" || [get_property $pin slack_max] < 60.0} continue
-      lappend short $pin
-    }
-    if {![llength $short]} break
-    foreach pin $short {
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      incr delay_index
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
-        -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_$delay_index -net_name eco_hold_$delay_index
-    }
-    puts "hold delay cells, pass $pass: [llength $short] endpoints"
+  set split_index 0
+  foreach net_name [slew_nets] {
+    incr split_index
+    split_far_loads $net_name $split_index
   }
+  set delay_index 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![hold_delay_pass $pass]} break
+  }
+  violations
 
   # Cells that repair left alone are locked, so only new and resized cells
   # move in legalisation.
@@ -490,6 +610,24 @@ if {![file exists $eco/5_route.spef] || [file size $eco/5_route.spef] == 0} {
 }
 read_spef -corner ss $eco/5_route.spef
 read_spef -corner ff $eco/5_route.spef
+# The routed repair moved wires, so setup is judged again on the new
+# extraction. A threshold-voltage swap keeps every wire, so the extraction
+# stays valid after it.
+if {$eco_routed} {
+  set spef $eco/5_route.spef
+  set late_swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 1.0} break
+    set count [setup_vt_round 2.0]
+    read_route_parasitics
+    puts "setup round $round after the routed repair: $count L to SL swaps"
+    incr late_swaps $count
+    if {!$count} break
+  }
+  if {$late_swaps} {
+    write_db $eco/5_route.odb
+  }
+}
 puts "After the ECO, extracted parasitics"
 report_worst_slack -max
 report_tns -max
