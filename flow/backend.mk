@@ -14,14 +14,19 @@ DETAIL_SETTINGS = $(ROUTE_SETTINGS) $(ROUTE_THREADS) $(DETAIL_ITERATIONS)
 export ECO_SPEF ?=
 # 1: the ECO goes on from its metal-free round to delay cells and slew
 # splits at the misses and an incremental route of the nets that they
-# touch; 0: it stops after the metal-free round
-export ECO_ROUTE ?= 1
+# touch; empty: it stops after the metal-free round
+export ECO_ROUTE ?=
 BACKEND_SCRIPTS := $(SETUP) flow/backend_checks.tcl
+# R cells enter at the ECO (flow/rvt.tcl), so only the stages from the ECO on
+# read them.
+RVT := flow/rvt.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # The platform has no layout of the SRAM, so it stays an empty cell in the
 # stream and sign-off treats it as a black box.
@@ -54,12 +59,12 @@ route: global_route
 # the route stage left it. ECO_SPEF may name sign-off's parasitics.
 eco: route
 	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS) $(ECO_ROUTE)" \
-	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/eco.tcl \
+	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) $(RVT) flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 
 finish: eco
 	@$(STAGE) 6_final $(RESULTS)/6_final.gds "$(BACKEND_SETTINGS)" \
-	  $(RESULTS)/eco/5_route.odb $(CONSTRAINTS) $(SETUP) flow/finish.tcl flow/stream.py \
+	  $(RESULTS)/eco/5_route.odb $(CONSTRAINTS) $(SETUP) $(RVT) flow/finish.tcl flow/stream.py \
 	  -- sh -c "$(OPENROAD) flow/finish.tcl && $(STREAM)"
 
 # The views folder is emptied first, so that no view of an earlier run passes
@@ -70,7 +75,7 @@ STA := sta -no_init -no_splash -exit
 views: finish
 	@$(STAGE) 7_views $(VIEWS)/$(DESIGN)_ff.lib "$(BACKEND_SETTINGS)" \
 	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
-	  $(REPORTS)/6_final_timing.txt $(CONSTRAINTS) constraints/shift.sdc $(SETUP) flow/views.tcl \
+	  $(REPORTS)/6_final_timing.txt $(CONSTRAINTS) constraints/shift.sdc $(SETUP) $(RVT) flow/views.tcl \
 	  $(VIEW_CHECK) scripts/checks_common.tcl \
 	  -- sh -c "rm -rf $(VIEWS) && mkdir -p $(VIEWS) \
 	    && cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v \

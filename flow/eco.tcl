@@ -1,5 +1,6 @@
 set checkpoint $::env(RESULTS)/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/rvt.tcl
 set_thread_count $::env(ROUTE_THREADS)
 source $::env(FLOW_DIR)/backend_checks.tcl
 set ::clock_tree_built 1
@@ -94,6 +95,12 @@ proc vt_twin {name} {
     return $twin
   }
   return ""
+}
+
+# The same cell in any of the three flavours.
+proc vt_base {name} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $name "" base
+  return $base
 }
 
 proc cell_places {} {
@@ -222,6 +229,67 @@ proc slew_vt_round {} {
   return $count
 }
 
+# Hold by delay: the first L cell from the endpoint back along each path
+# short of the margin goes to its R twin, if its output keeps the setup floor
+# at SS. Flops, clock gates, the SRAM and the clock tree's drivers keep their
+# flavour (the specification keeps flops and clock buffers LVT). A round
+# that makes negative setup worse is undone. On full-07's route the 25 misses
+# at FF ended at scan inputs behind a hold buffer and at data inputs whose
+# last gate had 135 ps or more of setup slack.
+proc keeps_flavour {master} {
+  regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master
+}
+
+proc hold_rvt_round {margin floor} {
+  global clock_drivers
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  # Path ends are invalid once the timer runs again, so the pins come first,
+  # from the endpoint back to the clock source.
+  set paths {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$margin * 1e-12}]] {
+    set outputs {}
+    foreach pin [[$end path] pins] {
+      if {[sta::pin_direction $pin] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend paths $outputs
+  }
+  set swapped {}
+  foreach outputs $paths {
+    foreach name $outputs {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $clock_drivers [$inst getName]] || [keeps_flavour $master]} continue
+      if {[dict exists $swapped [$inst getName]]} break
+      if {![string match *_ASAP7_75t_L $master]} continue
+      if {[get_property $pin slack_max] < $floor} continue
+      set twin "[vt_base $master]_ASAP7_75t_R"
+      if {[get_lib_cells -quiet */$twin] eq ""} continue
+      replace_cell [$inst getName] $twin
+      dict set swapped [$inst getName] $master
+      break
+    }
+  }
+  read_route_parasitics
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup_after < 0 && $setup_after < $setup_before - 0.05} {
+    dict for {name master} $swapped {
+      replace_cell $name $master
+    }
+    read_route_parasitics
+    puts [format "R hold round undone: %d L to R swaps took setup from %.1f to %.1f ps" \
+      [dict size $swapped] $setup_before $setup_after]
+    return 0
+  }
+  return [dict size $swapped]
+}
+
 # The small sizes are kept from new cells elsewhere in the flow, not from a
 # threshold-voltage twin of a cell that is already placed.
 unset_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
@@ -252,6 +320,14 @@ for {set round 1} {$round <= 3} {incr round} {
   report_tns -min
   if {!$count} break
 }
+for {set round 1} {$round <= 4} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 4.0} break
+  set count [hold_rvt_round 4.0 80.0]
+  puts "R hold round $round: $count L to R swaps"
+  violations
+  report_tns -min
+  if {!$count} break
+}
 puts "slew round: [slew_vt_round] L to SL swaps"
 read_route_parasitics
 
@@ -270,7 +346,7 @@ dict for {name place} $places_before {
     error "the metal-free round moved $name"
   }
   if {[lindex $after 0] ne [lindex $place 0]} {
-    if {[lindex $after 0] ne [vt_twin [lindex $place 0]]} {
+    if {[vt_base [lindex $after 0]] ne [vt_base [lindex $place 0]]} {
       error "the metal-free round made $name a [lindex $after 0], not a threshold-voltage twin of [lindex $place 0]"
     }
     incr swaps
@@ -298,11 +374,13 @@ set metal_free $eco/5_route_metal_free.odb
 # die in each iteration. On full-07's route the misses were 25 hold endpoints
 # at FF, each with 135 ps or more of setup slack at SS, and one scan enable
 # net whose far pins missed the slew limit; the edits below are aimed at those
-# two kinds. ECO_ROUTE=0 stops after the metal-free round.
+# two kinds. On full-07's route (eco-04) the router's first iterations swept
+# the whole die from 1,129 markers, for 26 rerouted nets, and stopped on
+# DRT-1231 in its third, so the routed repair runs only with ECO_ROUTE=1.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set eco_routed 0
-set routed_repair [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
+set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 # Sign-off's hold at FF equalled this stage's to 0.01 ps on full-07's route
 # (-6.339 ps both), and a rerouted net moves its endpoints by a few tenths of
 # a picosecond, so 4 ps of margin covers the reroute. The one endpoint that
@@ -451,7 +529,7 @@ foreach item [clock_tree_nets] {
 if {![violations]} {
   puts "the metal-free round met setup, hold and the slew, load and fanout limits"
 } elseif {!$routed_repair} {
-  puts "misses after the metal-free round stand: the routed repair is off (ECO_ROUTE=0)"
+  puts "misses after the metal-free round stand: the routed repair is off (ECO_ROUTE is not 1)"
 } elseif {[catch {
   # STATE BEFORE
   # Nets whose pins change and cells that move or change lose their wires

@@ -1,5 +1,6 @@
 set checkpoint $::env(RESULTS)/eco/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
 
 # FILL
@@ -10,10 +11,11 @@ foreach blockage [$block getBlockages] {
 }
 
 # The filler placer matches each gap to the Vt implant of its neighbours, so
-# it needs the fillers of both flavours. Decap cells are left out because
-# they can break spacing to routed wires.
+# it needs the fillers of every flavour, R too for the ECO's hold swaps.
+# Decap cells are left out because they can break spacing to routed wires.
 filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 
 # SUPPLY PINS

@@ -12,6 +12,7 @@ file mkdir $views
 if {$view in {func shift}} {
   set checkpoint $results/6_final.odb
   source $::env(FLOW_DIR)/setup.tcl
+  source $::env(FLOW_DIR)/rvt.tcl
   set ::clock_tree_built 1
   source $::env(SDC)
   read_spef -corner ss $results/6_final.spef
@@ -114,7 +115,7 @@ if {$view eq "abstract"} {
 set tag [dict get {ss SS tt TT ff FF} $view]
 source $platform/liberty_suppressions.tcl
 define_corners $view
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

@@ -23,6 +23,7 @@ group database {
   }
   set checkpoint $database
   source $::env(FLOW_DIR)/setup.tcl
+  source $::env(FLOW_DIR)/rvt.tcl
   set loaded 1
 }
 if {!$loaded} {

@@ -293,7 +293,7 @@ if {[regexp {^(func|shift)_(ss|ff)$} $check -> mode corner]} {
   group "sta $check" {
     # sta's own name for the platform's single suppression
     suppress_msg 1212
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
       read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
       read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
       read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

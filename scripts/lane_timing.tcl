@@ -20,6 +20,7 @@ foreach path [list $database $spef] {
 }
 set checkpoint $database
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
 if {[catch {lane_registers $block $::env(LANES)} lanes]} {
   fail $lanes

@@ -64,7 +64,7 @@ fi
 # Logic and flops come from the kit's Liberty, which leaves out the clock
 # gates. Each gate master gets the ICG model under its own name.
 libs=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   for group in AO INVBUF OA SIMPLE SEQ; do
     libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)")
   done
