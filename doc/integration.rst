@@ -11,20 +11,22 @@ specification*.
 
 The block is **not signed off**. The layout figures below come from run
 full-07, which ran every stage of commit 1dbb1a9 from an empty build
-folder. Its detailed route ran to the end with 0 router markers. After the
-ECO's metal-free round the flow's extraction gives setup +2.2 ps at SS and
-hold -6.3 ps at FF. The worst hold endpoint is a scan input of lane 1
-(``lanes[1].u_lane.u_kick_x.partial_carry[39]_reg/SI``), and on data pins
-the worst is -2.6 ps, from ``force_x[14]`` into
-``lanes[0].u_lane.accept_force_x[14]_reg``. Five pins are over the 320 ps
-slew limit. They are the scan enable of the copies of lane 0's head clock
-gate, and the worst is ``lanes[0].u_lane.u_head_gate.u_icg_clone_8/SE`` at
-359 ps.
+folder. Its detailed route ran to the end with 0 router markers. Run eco-05
+then redid the ECO, the finish stage, the views and sign-off on that routed
+database at commit 0a036f4. Its ECO changes only threshold voltages, so
+every wire, place and pin of full-07 stands; the timing figures and the
+views below are eco-05's. The flow's extraction gives setup +2.2 ps at SS
+and hold -2.4 ps at FF. The two hold misses are scan inputs, the worst
+``lanes[0].u_lane.u_kick_y.partial_carry[23]_reg/SI``. Five pins are over
+the 320 ps slew limit. They are the scan enable of the copies of lane 0's
+head clock gate, and the worst is
+``lanes[0].u_lane.u_head_gate.u_icg_clone_8/SE`` at 359 ps.
 
-The sign-off of full-07 ran at the same commit and ended in SIGNOFF FAIL:
-26 checks passed, and slack (hold at FF -6.3 ps over 25 endpoints, at TT
--0.13 ps at one) and the slew limit (4 pins at SS and TT, 5 at FF) failed.
-Setup, DRC, LVS, routing, clocks, the grid and IR drop passed.
+The sign-off of eco-05 ended in SIGNOFF OPEN: 26 checks passed, and slack
+(hold at FF -2.4 ps at 2 endpoints) and the slew limit (4 pins at SS and
+TT, 5 at FF) stay open. Setup, hold at SS and TT, DRC, LVS, routing,
+clocks, the grid and IR drop passed. The final netlist holds 24 R cells
+from the ECO's hold swaps, besides the L and SL cells.
 
 The outline, the pins, the supply straps and the M7 bands are made by the
 floorplan stage, and no later stage moves them. In full-07 the floorplan has
@@ -133,14 +135,14 @@ The sign-off configuration times the scan ports in ``func`` with the same
 ``scan_en = 0``. Paths between the clocks are bounded by one core period
 (941 ps in ``func``, 10 ns in ``shift``) and have no hold check.
 
-The table below gives the flow's figures of run full-07 (1dbb1a9). The
-arrivals come from the route stage, which times SS and FF with its own
+The table below gives the flow's figures: the arrivals of run full-07
+(1dbb1a9), the slack of run eco-05 (0a036f4). The arrivals come from the route stage, which times SS and FF with its own
 extraction. Its mean is taken over every register clock pin of the clock,
 and the offset is that of the port register furthest from this mean. The
 ECO only swapped threshold voltages, and every path that the route and ECO
 reports share has the same clock network delay in both, so these arrivals
-hold for the final database. The slack comes from the views stage, which
-timed the final database of the same run.
+hold for eco-05's final database. The slack comes from eco-05's views
+stage, which timed that final database.
 
 ================================================================  =======  =======
 Figure (ps)                                                       SS       FF
@@ -150,7 +152,7 @@ furthest of 1,100 ``clk`` port registers from the mean            26.9     24.2
 mean ``cfg_clk`` arrival at its 1,208 registers                   145.6    89.9
 furthest of 595 ``cfg_clk`` port registers from the mean          7.0      5.3
 worst setup slack in ``func``                                     +2.2     +173.9
-worst hold slack in ``func``                                      +1.9     -6.3
+worst hold slack in ``func``                                      +4.3     -2.4
 ================================================================  =======  =======
 
 The specification asks for each port register within 30 ps of the mean,
@@ -161,31 +163,31 @@ registers) from the 5th to the 95th percentile.
 
 Before the ECO the route stage had setup -27.3 ps at SS, on a path from the
 input ``pos_ready[1]`` to the enable of lane 1's port clock gate
-(``lanes[1].u_lane.u_port.u_port_gate.u_icg_clone_2``). The ECO's
-metal-free round swapped 95 cells from L to SL for setup and one for slew,
-which brought setup to +2.2 ps. Hold stayed at -6.3 ps and the slew pins
-stayed over the limit, because the routed repair is off. The finish stage
-reports the same slack. The five pins over the 320 ps slew limit are the
-``SE`` pins of ``lanes[0].u_lane.u_head_gate.u_icg_clone_4`` to
-``u_icg_clone_8``, at 323.0 to 359.5 ps.
+(``lanes[1].u_lane.u_port.u_port_gate.u_icg_clone_2``). In eco-05 the
+ECO's metal-free round swapped 95 cells from L to SL for setup, 24 from L
+to R for hold and one for slew, which brought setup to +2.2 ps and hold at
+FF from -6.3 to -2.4 ps. The finish stage reports the same slack. The five
+pins over the 320 ps slew limit are the ``SE`` pins of
+``lanes[0].u_lane.u_head_gate.u_icg_clone_4`` to ``u_icg_clone_8``, at
+323.0 to 359.5 ps.
 
-We timed the views of full-07 in ``func`` with the platform's SS and FF
-libraries, to see which misses touch a port. The ECO stage's timing report
+A session at eco-05's final database in ``func``, with the SPEF read for
+SS and FF, gave the port figures below. The ECO stage's timing report
 shows the same worst paths.
 
-- Setup is met at both corners. The closest port at SS is the input
-  ``mig_in_data[93]``, which reaches ``u_migration_in.port_record[93]_reg``
-  with +2.2 ps, and four more ``mig_in_data`` bits have 5.0 to 5.8 ps. The
-  closest output is ``mig_out_data[15]`` with +38.5 ps.
-- Hold is met at SS. With 0 ps outside the inputs meet it by at least
-  14.9 ps (``force_valid[1]``) and the outputs by at least 103.0 ps.
-- At FF 25 endpoints miss hold, 9 of them scan inputs, and one of them
-  starts at an input. ``force_x[14]`` reaches
-  ``lanes[0].u_lane.accept_force_x[14]_reg/D`` with -2.6 ps, so this input
-  needs at least 2.6 ps outside at FF. ``force_valid[1]`` (+0.2 ps) and
-  ``force_x[17]`` (+0.9 ps) come close, and every other input meets hold by
-  at least 18.2 ps. No miss ends at an output, and the outputs meet hold by
-  at least 51.1 ps (``cfg_out_data[7]``).
+- Setup is met at both corners. The closest port at SS in full-07 was the
+  input ``mig_in_data[93]``, which reaches
+  ``u_migration_in.port_record[93]_reg`` with +2.2 ps; the closest output
+  was ``mig_out_data[15]`` with +38.5 ps (eco-05's sign-off: +36.7 ps).
+- Hold is met at every input and output at SS and FF with 0 ps outside.
+  The closest inputs are ``force_valid[1]`` (+0.2 ps into
+  ``lanes[1].u_lane.accept_valid_reg``), ``force_x[17]`` (+0.9 ps) and
+  ``force_x[14]`` (+1.5 ps; -2.6 ps in full-07, before the R swaps), and
+  every other input meets hold by at least 18.2 ps. The outputs meet hold
+  by at least 51.1 ps (``cfg_out_data[7]``).
+- At FF 2 endpoints inside the block miss hold, both scan inputs fed
+  straight from another register; no miss starts at an input or ends at
+  an output.
 
 Resets
 ------
@@ -360,7 +362,8 @@ Hand-off views
 ``make views`` (the ``7_views`` stage) empties ``build/neptunite_int/views/``
 and fills it from the final database, its parasitics and its layout. The
 same stage then reads the views back, and it fails if any check fails.
-Every file below was made by run full-07 (1dbb1a9) on the finished route.
+Every file below was made by run eco-05 (0a036f4) on full-07's finished
+route.
 
 ===============================  ==================================================
 File                             Content
@@ -391,28 +394,33 @@ pins, and the timing of the views. For the last, a plain STA session reads
 ``neptunite_int.v``, the SDC of the mode and ``neptunite_int.spef`` at SS and
 at FF, and its worst slack must equal the database's within 1 ps. In
 ``func`` the database's slack must also match the finish report. Every
-check of full-07 passed, with these lines among them:
+check of eco-05 passed, with these lines among them:
 
 .. code-block:: text
 
    PASS       func_ss setup                  2.212 ps from the views, 2.212 ps from the database (1 ps allowed)
-   PASS       func_ss hold                   1.898 ps from the views, 1.898 ps from the database (1 ps allowed)
+   PASS       func_ss hold                   4.293 ps from the views, 4.293 ps from the database (1 ps allowed)
    PASS       func_ff setup                  173.914 ps from the views, 173.914 ps from the database (1 ps allowed)
-   PASS       func_ff hold                   -6.339 ps from the views, -6.339 ps from the database (1 ps allowed)
+   PASS       func_ff hold                   -2.383 ps from the views, -2.383 ps from the database (1 ps allowed)
    PASS       shift_ss setup                 5256.156 ps from the views, 5256.156 ps from the database (1 ps allowed)
    PASS       shift_ss hold                  32.436 ps from the views, 32.436 ps from the database (1 ps allowed)
    PASS       shift_ff setup                 5573.937 ps from the views, 5573.937 ps from the database (1 ps allowed)
    PASS       shift_ff hold                  10.153 ps from the views, 10.153 ps from the database (1 ps allowed)
 
 - The timing models cover ``func`` only. For ``shift`` the integrator
-  times the netlist with ``neptunite_int_shift.sdc``. Every port has an arc
+  times the netlist with ``neptunite_int_shift.sdc``. OpenSTA passes no
+  clock edge through a clock gate whose enable is held at 1, as the shift
+  constraints hold ``SE``, so in OpenSTA the registers behind clock gates
+  are untimed in ``shift`` and the shift figures above leave them out
+  (eco-05: the hold slack at ``lanes[0].u_lane.u_kick_y.partial_carry[23]_reg/SI``
+  reads INF in ``shift`` and -2.4 ps in ``func``). Sign-off times them. Every port has an arc
   in the models except ``scan_en``, which ``func`` holds at 0.
 - The read-back checks the timing models for their pins, arcs and supply
   pins only. Their delays are not compared with the netlist.
 - The platform has no layout of the SRAM, so each SRAM is an empty cell in
   the GDS. Sign-off treats it as a black box.
 - The platform's extraction rules hold one corner, so one SPEF serves every
-  corner. In full-07 it leaves 466 drivers unannotated, none of which has
+  corner. In full-07 and eco-05 it leaves 466 drivers unannotated, none of which has
   a load.
 - The abstract carries no antenna figures. No layer of the technology LEF
   has an antenna rule, so the route stage of full-07 checked none.

@@ -424,3 +424,21 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers; sign-off DRC and LVS passed
      - 35,909
+   * - :doc:`eco-04 <eco-04>`
+     - fb7a68a (full-07's route, stages up to the route up to date)
+     - ECO's routed repair, 25 delay cells and one slew split, 52 nets touched: detailed route stopped after 6,660 s (1,129 markers after iteration 0, DRT-1231 in iteration 2)
+     - +2.2 (before the route)
+     - 0
+     - -6.3 at FF (before the route)
+     - 0
+     - 1,033 router markers when stopped
+     - 35,909
+   * - :doc:`eco-05 <eco-05>`
+     - 0a036f4 (full-07's route, stages up to the route up to date)
+     - ECO's metal-free round with L to R hold swaps, GDS, views, sign-off: SIGNOFF OPEN, 26 passed; open slack (hold, 2 endpoints) and electrical (slew)
+     - +2.8
+     - 0
+     - -2.4 at FF
+     - 0
+     - 0 router markers; sign-off DRC and LVS passed
+     - 35,909

@@ -22,21 +22,28 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **not signed off**. Run full-07 (runs/full-07.rst) ran every
-stage and `make signoff` at one commit, 1dbb1a9, from an empty build folder.
-The router ended with 0 markers, and sign-off ended in SIGNOFF FAIL: 26
-checks passed, setup at every corner among them (+2.8 ps at SS), with DRC,
-LVS, routing, clocks, the grid and IR drop (1.54%). The own checks (scan
-shift, four-state reset, floorplan, targets) and the views passed. Two
-items fail and stand in signoff/pending:
+The design is **not signed off**. The latest sign-off, run eco-05
+(runs/eco-05.rst), ran `make signoff` at 0a036f4 on the routed database of
+run full-07 (every stage of 1dbb1a9 from an empty build folder, with the
+stages up to the route unchanged since, so they were up to date), after an
+ECO that mends hold by L to R threshold-voltage swaps without new wires. It
+ended in SIGNOFF OPEN: 26 checks passed, setup at every corner among them
+(+2.8 ps at SS), with hold at SS and TT, DRC, LVS, routing, clocks, the grid
+and IR drop (1.54%). The own checks (scan shift, four-state reset,
+floorplan, targets) and the views passed. Two items stay open in
+signoff/pending:
 
-- hold at FF, -6.3 ps over 25 endpoints (the worst a scan input inside
-  lane 1, on data pins -2.6 ps from `force_x[14]`), and -0.13 ps at one
-  endpoint at TT. The ECO's metal-free round met setup but cannot add a
-  delay cell;
+- hold at FF, -2.4 ps at 2 of 25,750 endpoints (full-07: -6.3 ps at 25).
+  Both are scan inputs wired straight to another register's output on
+  another clock net, so the swaps have no cell to slow;
 - slew over 0.32 ns on 4 pins at SS and TT and 5 at FF, the scan enable of
-  lane 0's head gate copies, on one net of 54 pins over 127 x 36 um whose
-  wire sets the slew.
+  lane 0's head gate copies, on one net of 54 pins over 127 x 36 um, which
+  already missed the limit on the global route stage's own estimate.
+
+Both misses need a cell or a wire that only a route can give, and a routed
+repair on full-07's route did not reach its end (runs/eco-04.rst), so their
+fixes belong before the detailed route and wait for a run from an empty
+build folder.
 
 The acceptance reports of full-07 (lane stage timing, lane fanout, cells by
 unit) are in runs/acceptance-full-07.txt. Release 1.0 is not marked, since
@@ -59,8 +66,8 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +2.8 ps (passed at every corner and mode); +2.2 ps on the flow's extraction after the ECO's 96 threshold-voltage swaps | 1dbb1a9, run full-07, `make signoff` |
-| Hold at FF, 8 ps uncertainty | 0 ps | -6.3 ps, 25 of 25,750 endpoints, -0.034 ns in all (worst a scan input in lane 1; data pins -2.6 ps); -0.13 ps at one endpoint at TT | 1dbb1a9, run full-07, `make signoff` |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +2.8 ps (passed at every corner and mode); +2.2 ps on the flow's extraction after the ECO's threshold-voltage swaps | 0a036f4 on full-07's route, run eco-05, `make signoff` |
+| Hold at FF, 8 ps uncertainty | 0 ps | -2.4 ps, 2 of 25,750 endpoints, -0.0036 ns in all (scan inputs fed straight from another register); TT +2.6 ps and SS +4.3 ps passed | 0a036f4 on full-07's route, run eco-05, `make signoff` |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 1dbb1a9, run full-07, `make signoff` |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 1dbb1a9, run full-07, `make signoff` |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 1dbb1a9, run full-07, `make signoff` |
@@ -73,15 +80,15 @@ test.
 | Port registers within 30 ps of the mean clock arrival | 30 ps | 26.9 ps after routing (route stage check); sign-off's clocks check passed, 16 of 16 | 1dbb1a9, run full-07, `make signoff` |
 | Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 1dbb1a9, run full-07, `make signoff` |
 | Global route overflow | none | 0 | 1dbb1a9, run full-07 |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 1dbb1a9, run full-07, `make signoff` |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 1dbb1a9, run full-07 (route); 0a036f4, run eco-05, `make signoff` (deck) |
 | Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 1dbb1a9, run full-07, `make signoff` |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 1dbb1a9, run full-07, `make signoff` |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 1dbb1a9, run full-07, `make signoff` |
-| Slew at 0.32 ns | none over | 4 pins at SS, 4 at TT, 5 at FF (scan enable of lane 0's head gate copies, 0.360 ns) | 1dbb1a9, run full-07, `make signoff` |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 0a036f4 on full-07's route, run eco-05, `make signoff` |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
+| Slew at 0.32 ns | none over | 4 pins at SS, 4 at TT, 5 at FF (scan enable of lane 0's head gate copies, 0.360 ns at FF) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
 | Supply pins tied | every cell | every pin (grid check 7 of 7) | 1dbb1a9, run full-07, `make signoff` |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.88 mV), 83.7 mW | 1dbb1a9, run full-07, `make signoff` |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 1dbb1a9, run full-07 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed: slack, electrical | 1dbb1a9, run full-07, `make signoff` |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.88 mV), 83.7 mW | 0a036f4 on full-07's route, run eco-05, `make signoff` |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 0a036f4 on full-07's route, run eco-05 (views stage) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open: slack, electrical (both in signoff/pending) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
@@ -101,10 +108,14 @@ overflow and the router's markers kept as misses, and
 `make DETAIL_ITERATIONS=N` stops detailed routing after iteration N (0 is
 the first; in full-03 the first two took 38 and 48 minutes) for a pass that
 has to reach sign-off in one session. The ECO then runs only if the capped
-route ended clean. The ECO first makes threshold-voltage swaps
-only, which keep every wire; `make ECO_ROUTE=1` lets it go on to buffers,
-resizing and an incremental detailed route, which swept the whole die in
-each iteration in full-04 (about 40 minutes each).
+route ended clean. The ECO makes threshold-voltage swaps only,
+which keep every wire: L to SL on paths short of setup, SL to L and then L
+to R on paths short of hold (flops, clock gates and the tree's drivers keep
+LVT), and SL drivers for slew. R cells appear only from the ECO on
+(flow/rvt.tcl). `make ECO_ROUTE=1` lets it go on to delay cells and slew
+splits at the misses and an incremental detailed route of the nets that
+they touch; on full-07's route that route swept the whole die from 1,129
+markers in each iteration and stopped on a pin without access (runs/eco-04.rst).
 Detailed routing and the ECO take `ROUTE_THREADS` (12), every other stage
 `THREADS` (8). `make signoff` builds the views, then runs the sign-off
 command and the own checks side by side, each to its own verdict.
