@@ -47,7 +47,7 @@ cts: place
 
 global_route: cts
 	@$(STAGE) 5_1_global_route $(RESULTS)/5_1_global_route.odb "$(ROUTE_SETTINGS)" \
-	  $(RESULTS)/4_cts.odb $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/global_route.tcl \
+	  $(RESULTS)/4_cts.odb $(CONSTRAINTS) $(BACKEND_SCRIPTS) flow/split.tcl flow/global_route.tcl \
 	  -- $(OPENROAD) flow/global_route.tcl
 
 route: global_route
@@ -59,7 +59,7 @@ route: global_route
 # the route stage left it. ECO_SPEF may name sign-off's parasitics.
 eco: route
 	@$(STAGE) 5_2_eco $(RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS) $(ECO_ROUTE)" \
-	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) $(RVT) flow/eco.tcl \
+	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) $(RVT) flow/split.tcl flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 
 finish: eco

@@ -379,6 +379,7 @@ set metal_free $eco/5_route_metal_free.odb
 # DRT-1231 in its third, so the routed repair runs only with ECO_ROUTE=1.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+source $::env(FLOW_DIR)/split.tcl
 set eco_routed 0
 set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 # Sign-off's hold at FF equalled this stage's to 0.01 ps on full-07's route
@@ -388,101 +389,6 @@ set routed_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq 
 set hold_margin 4.0
 # A delay cell goes only where setup at SS keeps this much slack.
 set hold_setup_floor 60.0
-
-# Loads of a net over the slew limit are split by distance from the driver:
-# those beyond half of the furthest load's distance get a buffer of their
-# own, placed on the line from the driver to their centroid where the wire
-# before it and the longest wire after it are about equal. A wire of half
-# the length carries about a quarter of the RC delay, which is what sets the
-# slew at the far pins (full-07: 54 pins over 127 x 36 um, driver near the
-# west end, 0.36 ns at the pin 114 um from it).
-proc pin_xy {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    return {}
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    return {}
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-proc manhattan {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-proc slew_nets {} {
-  global clock_nets
-  tee -quiet -variable limits {report_check_types -max_slew -violators}
-  set nets {}
-  foreach line [split $limits "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set net_name [get_full_name $net]
-    if {[dict exists $clock_nets $net_name]} continue
-    dict set nets $net_name 1
-  }
-  return [dict keys $nets]
-}
-
-proc split_far_loads {net_name index} {
-  set net [get_nets $net_name]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    error "net $net_name has [llength $drivers] drivers, so its loads can't be split"
-  }
-  set origin [pin_xy [lindex $drivers 0]]
-  if {$origin eq ""} {
-    error "the driver of net $net_name has no place"
-  }
-  set loads {}
-  set furthest 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set xy [pin_xy $pin]
-    if {$xy eq ""} continue
-    lappend loads [list $pin $xy]
-    set furthest [expr {max($furthest, [manhattan $origin $xy])}]
-  }
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $loads {
-    lassign $load pin xy
-    if {[manhattan $origin $xy] > $furthest / 2.0} {
-      lappend far $load
-      set sum_x [expr {$sum_x + [lindex $xy 0]}]
-      set sum_y [expr {$sum_y + [lindex $xy 1]}]
-    }
-  }
-  if {![llength $far] || [llength $far] == [llength $loads]} {
-    error "net $net_name: no far group of loads to split off"
-  }
-  set centroid [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-  set best ""
-  for {set step 0} {$step <= 20} {incr step} {
-    set t [expr {$step / 20.0}]
-    set point [list [expr {[lindex $origin 0] + $t * ([lindex $centroid 0] - [lindex $origin 0])}] \
-                    [expr {[lindex $origin 1] + $t * ([lindex $centroid 1] - [lindex $origin 1])}]]
-    set after 0.0
-    foreach load $far {
-      set after [expr {max($after, [manhattan $point [lindex $load 1]])}]
-    }
-    set cost [expr {max([manhattan $origin $point], $after)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $point]
-    }
-  }
-  lassign [lindex $best 1] x y
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name \
-    -load_pins [lmap load $far {lindex $load 0}] -location [list $x $y] \
-    -buffer_name eco_split_$index -net_name eco_split_$index
-  puts [format "slew split: net %s, %d of %d loads (furthest %.1f um) to eco_split_%d at (%.1f, %.1f), wires before and after it up to %.1f um" \
-    $net_name [llength $far] [llength $loads] $furthest $index $x $y [lindex $best 0]]
-}
 
 # Each endpoint short of the hold margin at FF gets a delay cell at its pin,
 # sized to what it lacks, while setup at SS keeps its floor; an endpoint that
@@ -521,10 +427,7 @@ proc hold_delay_pass {pass} {
   return $inserted
 }
 
-set clock_nets {}
-foreach item [clock_tree_nets] {
-  dict set clock_nets [[lindex $item 0] getName] 1
-}
+set clock_nets [clock_net_names]
 
 if {![violations]} {
   puts "the metal-free round met setup, hold and the slew, load and fanout limits"
@@ -557,7 +460,7 @@ if {![violations]} {
   global_route -start_incremental
 
   set split_index 0
-  foreach net_name [slew_nets] {
+  foreach net_name [slew_nets $clock_nets] {
     incr split_index
     split_far_loads $net_name $split_index
   }

@@ -147,14 +147,77 @@ if {![llength $port_capture_pins]} {
   error "no register takes an input port, so the port hold margin has nothing to act on"
 }
 puts "port hold margin: [llength $port_capture_pins] capture clock pins get ${port_hold_extra} ps more hold uncertainty for the repair"
+# Hold margin where one register feeds another with no cell between them
+# and the two hang on different clock nets. In full-07 the scan inputs that
+# missed hold after routing read 10 to 14 ps of hold slack here (for example
+# lanes[1].u_lane.u_kick_x.partial_carry[39]_reg/SI: +12.1 ps here, -6.3 ps
+# routed, its launching register 93 ps earlier on another clock branch), so
+# the route took 12 to 18 ps off them. Where a path has a cell, the ECO can
+# slow it by an L to R swap without new wires; a direct connection has none.
+# Its capture clock pin gets 10 ps more hold uncertainty for this repair
+# only, so that hold repair puts a cell on it here. Clock gates are left
+# out, since their enables bind setup.
+set direct_hold_extra 10
+set register_cells {}
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+set port_pin_names {}
+foreach pin $port_capture_pins {
+  dict set port_pin_names [get_full_name $pin] 1
+}
+set direct_capture_pins {}
+set direct_same_net 0
+foreach pin [all_registers -data_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set launch [[lindex $drivers 0] instance]
+  if {![dict exists $register_cells [get_full_name $launch]]} continue
+  set capture [$pin instance]
+  if {[string match ICG* [get_property $capture ref_name]]} continue
+  set capture_clock [get_pins -quiet -of_objects $capture -filter "is_clock==1"]
+  set launch_clock [get_pins -quiet -of_objects $launch -filter "is_clock==1"]
+  if {[llength $capture_clock] != 1 || [llength $launch_clock] != 1} continue
+  if {[get_full_name [get_nets -of_objects $capture_clock]] eq [get_full_name [get_nets -of_objects $launch_clock]]} {
+    incr direct_same_net
+    continue
+  }
+  if {[dict exists $port_pin_names [get_full_name $capture_clock]]} continue
+  dict set direct_capture_pins [get_full_name $capture_clock] $capture_clock
+}
+set direct_capture_pins [dict values $direct_capture_pins]
+if {![llength $direct_capture_pins]} {
+  error "no register feeds another directly across clock nets, so the direct hold margin has nothing to act on"
+}
+puts "direct hold margin: [llength $direct_capture_pins] capture clock pins get ${direct_hold_extra} ps more hold uncertainty for the repair ($direct_same_net direct connections on one clock net left out)"
 # 8 ps is the hold uncertainty that the constraints give every clock.
 set_clock_uncertainty -hold [expr {8 + $port_hold_extra}] $port_capture_pins
+set_clock_uncertainty -hold [expr {8 + $direct_hold_extra}] $direct_capture_pins
 repair_timing -hold -hold_margin 8
 unset_clock_uncertainty -hold $port_capture_pins
+unset_clock_uncertainty -hold $direct_capture_pins
 # Setup repair removes buffers that repair_design had placed. In full-02 it
 # left the bank select current_is_b on one BUFx5 with 148 loads, and 126 pins
 # over the 320 ps slew limit at SS, so the limits are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# SLEW SPLITS
+# repair_design can leave a net over the slew limit on this stage's own
+# estimate: in full-07 the scan enable of lane 0's head gate copies (54 pins
+# over 127 x 36 um on one BUFx24 near its west end) read 332.7 ps here at
+# u_icg_clone_8/SE and 359.5 ps after routing, and sign-off failed on it.
+# Each such net, clock nets apart, has its far loads split onto a buffer of
+# their own (flow/split.tcl).
+source $::env(FLOW_DIR)/split.tcl
+set clock_nets [clock_net_names]
+estimate_parasitics -global_routing
+set split_index 0
+foreach net_name [slew_nets $clock_nets] {
+  incr split_index
+  split_far_loads $net_name $split_index grt_split
+}
+puts "slew splits: $split_index nets"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] -congestion_report_file $reports/5_1_congestion_timing.rpt

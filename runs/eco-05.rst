@@ -124,8 +124,8 @@ What stays open and why
   estimate (332.7 ps at u_icg_clone_8/SE), and repair_design left it, so
   it has to be split before routing.
 
-Both fixes change the route, so they wait for a run from an empty build
-folder.
+grt-03 puts both fixes into the global route stage. They change the
+route, so they wait for a run from an empty build folder.
 
 The acceptance reports of this run (runs/acceptance-eco-05.txt) show no
 failing lane stage: lane_timing.tcl leaves scan inputs out, and both hold

@@ -442,3 +442,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers; sign-off DRC and LVS passed
      - 35,909
+   * - :doc:`grt-03 <grt-03>`
+     - commit that adds grt-03 (full-07's stages up to the clock tree)
+     - global route and repair with the direct hold margin and the slew split
+     - -21.9
+     - -491
+     - -4.7
+     - 0
+     - not run
+     - 36,004

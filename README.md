@@ -41,12 +41,17 @@ signoff/pending:
   already missed the limit on the global route stage's own estimate.
 
 Both misses need a cell or a wire that only a route can give, and a routed
-repair on full-07's route did not reach its end (runs/eco-04.rst), so their
-fixes belong before the detailed route and wait for a run from an empty
-build folder.
+repair on full-07's route did not reach its end (runs/eco-04.rst). The
+global route stage now gives direct register connections across clock nets
+10 ps more hold margin for its repair and splits the far loads of a net
+still over the slew limit (runs/grt-03.rst, judged at global route only:
+both eco-05 misses got a cell, no data net is over the limit, setup WNS
+-21.9 ps against full-07's -21.8 ps at that stage). These change the route
+and wait for a run from an empty build folder.
 
-The acceptance reports of full-07 (lane stage timing, lane fanout, cells by
-unit) are in runs/acceptance-full-07.txt. Release 1.0 is not marked, since
+The acceptance reports of eco-05 (lane stage timing, lane fanout, cells by
+unit) are in runs/acceptance-eco-05.txt; the stage timing leaves scan
+inputs out, so it shows neither hold miss. Release 1.0 is not marked, since
 closure is not finished.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
