@@ -71,7 +71,12 @@ Setup TNS at this stage rose by 226 ps with the same worst slack; which
 endpoints took it was not traced. full-07's ECO took setup TNS from -277 ps
 to 0 with 95 swaps, so a larger TNS at global route costs more swaps, and
 the route decides. The guard that stops the stage when no register feeds
-another across clock nets has not been seen to fail on a bad input.
+another across clock nets was seen to fail on a bad input: a session on
+full-07's clock tree database ran the stage's block for the margin with
+``all_registers`` made to return nothing, and stopped with "no register
+feeds another directly across clock nets, so the direct hold margin has
+nothing to act on"; with the real ``all_registers`` the same block found
+3,398 capture clock pins there (before the stage's own repairs).
 
 Not run here: detailed routing and everything after it. The changes alter
 the route, so they are judged in full by the next run from an empty build
