@@ -92,8 +92,10 @@ if {[llength $loaded]} {
 puts "parasitics $spef: every loaded driver annotated, $unloaded drivers without a load"
 
 # ENDPOINTS
-# A flop is timed at its data pin and a clock gate at its enable. The scan
-# inputs carry nothing in functional mode and are left out.
+# A flop is timed at its data pin and, where it has one, its scan input, and
+# a clock gate at its enable. The functional constraints time the scan inputs
+# as well, and a scan input wired straight to another register's output is
+# the shortest path that a lane has.
 set endpoints {}
 set counts {}
 dict for {lane stages} [dict get $lanes members] {
@@ -109,6 +111,10 @@ dict for {lane stages} [dict get $lanes members] {
       } else {
         set pin [$inst findITerm D]
         incr flops
+        set scan [$inst findITerm SI]
+        if {$scan ne "NULL"} {
+          lappend pins [get_pins [$scan getName /]]
+        }
       }
       if {$pin eq "NULL"} {
         fail "[lindex $entry 1] has no data or enable pin"
@@ -147,8 +153,8 @@ proc stage_paths {pins delay scene} {
 set file [open $report.part w]
 puts $file "Lane stage timing, [lane_source $database] with [lane_source $spef]"
 puts $file "Propagated clocks, setup at SS and hold at FF, slack in ps. A stage's endpoints are"
-puts $file "the data pins of its flops and the enables of its clock gates. Failing counts its"
-puts $file "endpoints with slack at or below zero."
+puts $file "the data and scan input pins of its flops and the enables of its clock gates. Failing"
+puts $file "counts its endpoints with slack at or below zero."
 set worst {}
 foreach {title delay scene} {"SETUP AT SS" max ss "HOLD AT FF" min ff} {
   puts $file ""
