@@ -67,10 +67,28 @@ their own (``hold22039`` into ``lanes[0].u_lane.u_kick_y.partial_carry[23]_reg/S
 and ``hold22500`` into ``u_energy_term.u_rows_y.digits[4].middle_reg/SI``),
 which the ECO can swap to R if the route takes their slack again.
 
-Setup TNS at this stage rose by 226 ps with the same worst slack; which
-endpoints took it was not traced. full-07's ECO took setup TNS from -277 ps
-to 0 with 95 swaps, so a larger TNS at global route costs more swaps, and
-the route decides. The guard that stops the stage when no register feeds
+Setup TNS at this stage rose by 226 ps with the same worst slack. A later
+session loaded each stage database (full-07's and this run's) with its
+written guides (``read_guides``, then ``estimate_parasitics
+-global_routing``) and listed every setup endpoint below zero at SS:
+
+.. code-block:: text
+
+   figure (guides read back)          full-07     grt-03
+   worst setup slack (ps)             -20.76      -20.76
+   setup TNS (ps)                     -51.13      -51.13
+   failing endpoints                  8           8, the same (lane 0's squares_sum)
+   force_valid[0] to lanes[0].u_prefetcher.queue_count[2]_reg/D (ps)
+                                      +263.8      +170.8, through hold22068 (HB4, 95 ps)
+
+On the read-back guides the two netlists time alike, so the rise is in
+the stage session's own parasitics, which were not read further. The one
+path that the new netlist makes markedly slower is from ``force_valid[0]``,
+where the repair put an HB4 before the input buffer, so every load of the
+port carries it. With placement estimates it is the only new failing
+endpoint (-29.2 ps, against 19 endpoints and -264.8 ps TNS in both
+netlists). full-07's ECO took setup TNS from -277 ps to 0 with 95 swaps,
+and the route decides. The guard that stops the stage when no register feeds
 another across clock nets was seen to fail on a bad input: a session on
 full-07's clock tree database ran the stage's block for the margin with
 ``all_registers`` made to return nothing, and stopped with "no register
