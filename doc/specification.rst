@@ -555,9 +555,11 @@ registering unit. About 1,280 cells of each lane are fed only by its
 prefetcher, and 1,018 of the energy accumulator's only by the lanes. The
 hierarchical mapping that synthesis writes for its per-unit report
 (``synth_units.txt``) gives the thermostat 2,108 cells and the energy
-accumulator 1,468, against 3,633 and 2,384 here. That copy is mapped by
-Yosys's default ABC script, not by the flow's, and the cause of the
-difference has not been traced further. Of the 10,877 hold buffers, 8,172
+accumulator 1,468, against 3,633 and 2,384 here. That copy is mapped with
+Yosys's default carry chains and ABC script. Mapped again with the flow's
+parallel-prefix carry, the two read 2,536 and 1,897, and with the flow's
+ABC script as well (which buffers and upsizes) 3,635 and 2,575, so the
+difference is the flow's mapping and not the flattening. Of the 10,877 hold buffers, 8,172
 lead to a scan input (counted on the same database).
 
 Floorplan
