@@ -37,7 +37,7 @@ set tool_buffers {
   clock  {^(clkbuf_|clkload|delaybuf_|clock_(split|copy|delay)_|sram_clock_)}
   port   {^(input|output|scan_en_input)\d+$}
   hold   {^(hold|eco_hold_)\d+$}
-  repair {^(place|rebuffer|split|wire|max_length|fanout|load_slew)\d+$}
+  repair {^(place|rebuffer|split|wire|max_length|fanout|load_slew)\d+$|^(grt|eco)_split_\d+$}
 }
 
 # ATTRIBUTION
