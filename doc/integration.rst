@@ -9,24 +9,16 @@ functions and cycle rules of the ports are in the *Neptunite-INT
 interface*, and the derivation of the budgets in the *Neptunite-INT
 specification*.
 
-The block is **not signed off**. The layout figures below come from run
-full-07, which ran every stage of commit 1dbb1a9 from an empty build
-folder. Its detailed route ran to the end with 0 router markers. Run eco-05
-then redid the ECO, the finish stage, the views and sign-off on that routed
-database at commit 0a036f4. Its ECO changes only threshold voltages, so
-every wire, place and pin of full-07 stands; the timing figures and the
-views below are eco-05's. The flow's extraction gives setup +2.2 ps at SS
-and hold -2.4 ps at FF. The two hold misses are scan inputs, the worst
-``lanes[0].u_lane.u_kick_y.partial_carry[23]_reg/SI``. Five pins are over
-the 320 ps slew limit. They are the scan enable of the copies of lane 0's
-head clock gate, and the worst is
-``lanes[0].u_lane.u_head_gate.u_icg_clone_8/SE`` at 359 ps.
-
-The sign-off of eco-05 ended in SIGNOFF OPEN: 26 checks passed, and slack
-(hold at FF -2.4 ps at 2 endpoints) and the slew limit (4 pins at SS and
-TT, 5 at FF) stay open. Setup, hold at SS and TT, DRC, LVS, routing,
-clocks, the grid and IR drop passed. The final netlist holds 24 R cells
-from the ECO's hold swaps, besides the L and SL cells.
+The views below are those of run full-08, which ran every stage of commit
+5090201 from an empty build folder, its detailed route to the end with 0
+router markers. Its sign-off passed every check of the design: setup
++3.0 ps at SS, hold +0.001 ps at FF, no pin over the 320 ps slew limit,
+DRC, LVS, routing, clocks, the grid and IR drop. The verdict was still
+SIGNOFF FAIL, on two stale pending rows of the earlier run eco-05, which
+are now removed. The final netlist holds 18 R cells from the ECO's hold
+swaps, besides the L and SL cells. Figures below that name full-07 or
+eco-05 come from those runs (full-07's route at 1dbb1a9, and eco-05's ECO
+at 0a036f4 on it) and were not measured again on full-08.
 
 The outline, the pins, the supply straps and the M7 bands are made by the
 floorplan stage, and no later stage moves them. In full-07 the floorplan has
@@ -362,8 +354,7 @@ Hand-off views
 ``make views`` (the ``7_views`` stage) empties ``build/neptunite_int/views/``
 and fills it from the final database, its parasitics and its layout. The
 same stage then reads the views back, and it fails if any check fails.
-Every file below was made by run eco-05 (0a036f4) on full-07's finished
-route.
+Every file below was made by run full-08 (5090201).
 
 ===============================  ==================================================
 File                             Content
@@ -394,18 +385,18 @@ pins, and the timing of the views. For the last, a plain STA session reads
 ``neptunite_int.v``, the SDC of the mode and ``neptunite_int.spef`` at SS and
 at FF, and its worst slack must equal the database's within 1 ps. In
 ``func`` the database's slack must also match the finish report. Every
-check of eco-05 passed, with these lines among them:
+check of full-08 passed, with these lines among them:
 
 .. code-block:: text
 
-   PASS       func_ss setup                  2.212 ps from the views, 2.212 ps from the database (1 ps allowed)
-   PASS       func_ss hold                   4.293 ps from the views, 4.293 ps from the database (1 ps allowed)
-   PASS       func_ff setup                  173.914 ps from the views, 173.914 ps from the database (1 ps allowed)
-   PASS       func_ff hold                   -2.383 ps from the views, -2.383 ps from the database (1 ps allowed)
-   PASS       shift_ss setup                 5256.156 ps from the views, 5256.156 ps from the database (1 ps allowed)
-   PASS       shift_ss hold                  32.436 ps from the views, 32.436 ps from the database (1 ps allowed)
-   PASS       shift_ff setup                 5573.937 ps from the views, 5573.937 ps from the database (1 ps allowed)
-   PASS       shift_ff hold                  10.153 ps from the views, 10.153 ps from the database (1 ps allowed)
+   PASS       func_ss setup                  3.042 ps from the views, 3.042 ps from the database (1 ps allowed)
+   PASS       func_ss hold                   5.874 ps from the views, 5.874 ps from the database (1 ps allowed)
+   PASS       func_ff setup                  175.717 ps from the views, 175.717 ps from the database (1 ps allowed)
+   PASS       func_ff hold                   0.001 ps from the views, 0.001 ps from the database (1 ps allowed)
+   PASS       shift_ss setup                 5256.776 ps from the views, 5256.776 ps from the database (1 ps allowed)
+   PASS       shift_ss hold                  32.488 ps from the views, 32.488 ps from the database (1 ps allowed)
+   PASS       shift_ff setup                 5575.928 ps from the views, 5575.928 ps from the database (1 ps allowed)
+   PASS       shift_ff hold                  10.655 ps from the views, 10.655 ps from the database (1 ps allowed)
 
 - The timing models cover ``func`` only. For ``shift`` the integrator
   times the netlist with ``neptunite_int_shift.sdc``. OpenSTA passes no
@@ -420,12 +411,12 @@ check of eco-05 passed, with these lines among them:
 - The platform has no layout of the SRAM, so each SRAM is an empty cell in
   the GDS. Sign-off treats it as a black box.
 - The platform's extraction rules hold one corner, so one SPEF serves every
-  corner. In full-07 and eco-05 it leaves 466 drivers unannotated, none of which has
+  corner. In full-07, eco-05 and full-08 it leaves 466 drivers unannotated, none of which has
   a load.
 - The abstract carries no antenna figures. No layer of the technology LEF
   has an antenna rule, so the route stage of full-07 checked none.
 - The timing models are written without the input driving cell and with no
-  clock source latency. The sessions of full-07 that wrote them printed
+  clock source latency. The sessions of full-08 that wrote them printed
   slack of their own, which differs from the flow's. Their largest
   clock-pin slew was taken with the clock port driven ideally, so it is no
   measure of the 60 ps limit at TT.
@@ -433,7 +424,7 @@ check of eco-05 passed, with these lines among them:
   ======  ==========  =========  ===================
   Corner  Setup (ps)  Hold (ps)  Clock-pin slew (ps)
   ======  ==========  =========  ===================
-  SS      +5.19       -5.94      53.8
-  TT      +126.32     -5.78      42.6
-  FF      +174.45     -9.31      38.6
+  SS      +8.36       -2.68      54.3
+  TT      +123.55     -1.87      42.4
+  FF      +174.67     -3.79      38.5
   ======  ==========  =========  ===================

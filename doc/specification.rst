@@ -466,16 +466,16 @@ Size
 
 The statement's estimate of about 50,000 cells assumed lanes of about 17,000
 cells. Synthesis of the frozen RTL gives 75,597 cells with the flow's one-pass
-ABC script, and the closed netlist of run full-07 holds 99,956 cells besides
+ABC script, and the closed netlist of run full-08 holds 100,889 cells besides
 fill. A lane is about 20,600 cells of its own logic and registers, and a
 further 2,000 sit in its prefetcher. The shared units hold about 30,000, and
-28,700 cells are added by the flow after synthesis (clock tree, port, repair
+29,600 cells are added by the flow after synthesis (clock tree, port, repair
 and hold buffers, ties, taps and end caps). One lane with its prefetcher
 would come near the statement's estimate, but a step of 640 atoms in about
 330 cycles needs two. The corrected estimate is therefore about 100,000
 placed cells with two lanes, of which 75,600 come from synthesis.
 
-The table counts the final database of run full-07 (1dbb1a9), from
+The table counts the final database of run full-08 (5090201), from
 ``make unit_cells`` (scripts/unit_cells.tcl). Synthesis flattens the design
 before mapping, so most logic cells carry no unit in their names. A flop goes
 to the unit of its clock gate, to the ring when it runs on ``cfg_clk``, and
@@ -532,13 +532,13 @@ feeds several units is counted as shared, unless a single unit feeds it.
      - 8
      - 22,344
    * - hold buffers
-     - 10,877
-     - 1,110
+     - 11,809
+     - 1,205
    * - end caps and taps
      - 8,456
      - 247
    * - repair buffers
-     - 5,246
+     - 5,247
      - 569
    * - clock tree
      - 2,659
@@ -559,8 +559,9 @@ accumulator 1,468, against 3,633 and 2,384 here. That copy is mapped with
 Yosys's default carry chains and ABC script. Mapped again with the flow's
 parallel-prefix carry, the two read 2,536 and 1,897, and with the flow's
 ABC script as well (which buffers and upsizes) 3,635 and 2,575, so the
-difference is the flow's mapping and not the flattening. Of the 10,877 hold buffers, 8,172
-lead to a scan input (counted on the same database).
+difference is the flow's mapping and not the flattening. In full-07, 8,172
+of its 10,877 hold buffers led to a scan input, a count not repeated on
+full-08.
 
 Floorplan
 ---------

@@ -451,3 +451,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - not run
      - 36,004
+   * - :doc:`full-08 <full-08>`
+     - 5090201, every stage and sign-off from an empty build folder
+     - detailed route to its end, ECO's metal-free round, GDS, views, sign-off: SIGNOFF FAIL, every check of the design passed, slack and electrical failed only on eco-05's pending rows, under which nothing failed
+     - +3.0
+     - 0
+     - +0.001 at FF
+     - 0
+     - 0 router markers; sign-off DRC and LVS passed
+     - 36,004

@@ -9,9 +9,9 @@ thermostat. It is one flat ASAP7 macro, `neptunite_int`, on a 941 ps core clock
 (1.0625 GHz at SS, 0.63 V, 100 C), with eight `fakeram7_256x256` SRAMs as two
 buffers of four banks.
 
-![Routed layout](runs/full-07.png)
+![Routed layout](runs/full-08.png)
 
-The routed block of run full-07 (every stage at 1dbb1a9 from an empty build
+The routed block of run full-08 (every stage at 5090201 from an empty build
 folder, router run to its end with 0 markers): the port register strip at
 the west edge, macro group L, the lanes, macro group R and the migration
 strip at the east edge.
@@ -22,37 +22,26 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off, run eco-05
-(runs/eco-05.rst), ran `make signoff` at 0a036f4 on the routed database of
-run full-07 (every stage of 1dbb1a9 from an empty build folder, with the
-stages up to the route unchanged since, so they were up to date), after an
-ECO that mends hold by L to R threshold-voltage swaps without new wires. It
-ended in SIGNOFF OPEN: 26 checks passed, setup at every corner among them
-(+2.8 ps at SS), with hold at SS and TT, DRC, LVS, routing, clocks, the grid
-and IR drop (1.54%). The own checks (scan shift, four-state reset,
-floorplan, targets) and the views passed. Two items stay open in
-signoff/pending:
+Every check of the design passes. Run full-08 (runs/full-08.rst) ran every
+stage at 5090201 from an empty build folder, the router to its end with 0
+markers, and `make signoff`. Setup passed at every corner and mode (+3.0 ps
+at SS), hold as well (+0.001 ps at FF), with no pin over the slew limit,
+and DRC, LVS, routing, clocks, the grid, IR drop and gate-level simulation
+passed, as did the own checks (scan shift, four-state reset, floorplan,
+targets) and the views. The verdict was SIGNOFF FAIL all the same, because
+the commit still carried eco-05's two pending rows (hold and slew), under
+which nothing failed any more, and the sign-off command fails such a row.
+The rows are removed, so signoff/pending is empty, and `make signoff` runs
+again at the commit that removes them on full-08's stages, which its
+content stamps find up to date. Until that run is recorded here, the design
+is **not signed off**.
 
-- hold at FF, -2.4 ps at 2 of 25,750 endpoints (full-07: -6.3 ps at 25).
-  Both are scan inputs wired straight to another register's output on
-  another clock net, so the swaps have no cell to slow;
-- slew over 0.32 ns on 4 pins at SS and TT and 5 at FF, the scan enable of
-  lane 0's head gate copies, on one net of 54 pins over 127 x 36 um, which
-  already missed the limit on the global route stage's own estimate.
+Hold at FF passes by 0.001 ps. The ECO's threshold-voltage swaps take it
+from -5.1 ps on the route to there, and the margin is below a picosecond.
 
-Both misses need a cell or a wire that only a route can give, and a routed
-repair on full-07's route did not reach its end (runs/eco-04.rst). The
-global route stage now gives direct register connections across clock nets
-10 ps more hold margin for its repair and splits the far loads of a net
-still over the slew limit (runs/grt-03.rst, judged at global route only:
-both eco-05 misses got a cell, no data net is over the limit, setup WNS
--21.9 ps against full-07's -21.8 ps at that stage). These change the route
-and wait for a run from an empty build folder.
-
-The acceptance reports of eco-05 (lane stage timing, lane fanout, cells by
-unit) are in runs/acceptance-eco-05.txt; the stage timing leaves scan
-inputs out, so it shows neither hold miss. Release 1.0 is not marked, since
-closure is not finished.
+The acceptance reports of full-08 (lane stage timing with scan inputs,
+lane fanout, cells by unit) are in runs/acceptance-full-08.txt. Release 1.0
+is not marked yet.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
 shared units about 30,000 (doc/specification.rst, section Size), so one
@@ -71,29 +60,29 @@ test.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +2.8 ps (passed at every corner and mode); +2.2 ps on the flow's extraction after the ECO's threshold-voltage swaps | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| Hold at FF, 8 ps uncertainty | 0 ps | -2.4 ps, 2 of 25,750 endpoints, -0.0036 ns in all (scan inputs fed straight from another register); TT +2.6 ps and SS +4.3 ps passed | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 1dbb1a9, run full-07, `make signoff` |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 1dbb1a9, run full-07, `make signoff` |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 1dbb1a9, run full-07, `make signoff` |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | both items passed; 103 survives, argued in tests/README.rst | 1dbb1a9, run full-07, `make signoff` |
-| Coverage, lines and branches | 90% | 3 of 3 items passed | 1dbb1a9, run full-07, `make signoff` |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 1dbb1a9, run full-07, `make signoff` |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 1dbb1a9, run full-07, `make signoff` |
-| SLVT share of cells | 35% | 9.9% after routing | 1dbb1a9, run full-07 (route stage check) |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-07.txt) | 1dbb1a9, run full-07 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.9 ps after routing (route stage check); sign-off's clocks check passed, 16 of 16 | 1dbb1a9, run full-07, `make signoff` |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 1dbb1a9, run full-07, `make signoff` |
-| Global route overflow | none | 0 | 1dbb1a9, run full-07 |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 1dbb1a9, run full-07 (route); 0a036f4, run eco-05, `make signoff` (deck) |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 1dbb1a9, run full-07, `make signoff` |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| Slew at 0.32 ns | none over | 4 pins at SS, 4 at TT, 5 at FF (scan enable of lane 0's head gate copies, 0.360 ns at FF) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| Supply pins tied | every cell | every pin (grid check 7 of 7) | 1dbb1a9, run full-07, `make signoff` |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.88 mV), 83.7 mW | 0a036f4 on full-07's route, run eco-05, `make signoff` |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 0a036f4 on full-07's route, run eco-05 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open: slack, electrical (both in signoff/pending) | 0a036f4 on full-07's route, run eco-05, `make signoff` |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D); TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` |
+| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` |
+| Global route overflow | none | 0 | 5090201, run full-08 |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` |
+| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` |
+| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack and electrical failed only on eco-05's pending rows, under which nothing failed (rows now removed) | 5090201, run full-08, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
