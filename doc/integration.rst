@@ -13,9 +13,10 @@ The views below are those of run full-08, which ran every stage of commit
 5090201 from an empty build folder, its detailed route to the end with 0
 router markers. Its sign-off passed every check of the design: setup
 +3.0 ps at SS, hold +0.001 ps at FF, no pin over the 320 ps slew limit,
-DRC, LVS, routing, clocks, the grid and IR drop. The verdict was still
-SIGNOFF FAIL, on two stale pending rows of the earlier run eco-05, which
-are now removed. The final netlist holds 18 R cells from the ECO's hold
+DRC, LVS, routing, clocks, the grid and IR drop. Its verdict was SIGNOFF
+FAIL on two stale pending rows of the earlier run eco-05 alone. With them
+removed, ``make signoff`` at 482d546 on full-08's stages ended in SIGNOFF
+PASS, and 482d546 is release 1.0. The final netlist holds 18 R cells from the ECO's hold
 swaps, besides the L and SL cells. Figures below that name full-07 or
 eco-05 come from those runs (full-07's route at 1dbb1a9, and eco-05's ECO
 at 0a036f4 on it) and were not measured again on full-08.

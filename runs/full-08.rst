@@ -118,9 +118,22 @@ acceptance reports of this database in runs/acceptance-full-08.txt, and
 the picture is runs/full-08.png.
 
 With the pending rows removed, ``make signoff`` ran again in the same
-worktree at the commit that removes them, where every stage read "up to
-date" from its content stamps, so the database, views and parasitics are
-this run's (see runs/runs.rst).
+worktree at 482d546, the commit that removes them, from 14:17 to 15:16 UTC.
+Every stage, the views included, read "up to date" from its content stamps,
+so the database, views and parasitics are this run's, and only the views'
+read-back, the sign-off command and the own checks ran again:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1494 s
+   PASS  electrical   13 of 13 items passed, 1492 s
+   PASS  routing      6 of 6 items passed, 3474 s
+   SIGNOFF PASS neptunite_int: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff: every step passed
+
+The lines are in runs/full-08-release-signoff.txt. This sign-off ran on a
+build folder that full-08 had filled, not on an empty one; the stage
+stamps show that no input of a stage differs between 5090201 and 482d546.
 
 Before and after
 ----------------

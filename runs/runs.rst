@@ -460,3 +460,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers; sign-off DRC and LVS passed
      - 36,004
+   * - :doc:`full-08 <full-08>`, release sign-off
+     - 482d546 (full-08's stages, every one up to date), release 1.0
+     - views read back, sign-off and own checks again with signoff/pending empty: SIGNOFF PASS, 28 passed, every own check passed
+     - +3.0
+     - 0
+     - +0.001 at FF
+     - 0
+     - 0 router markers; sign-off DRC and LVS passed
+     - 36,004

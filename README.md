@@ -22,26 +22,30 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-Every check of the design passes. Run full-08 (runs/full-08.rst) ran every
-stage at 5090201 from an empty build folder, the router to its end with 0
-markers, and `make signoff`. Setup passed at every corner and mode (+3.0 ps
-at SS), hold as well (+0.001 ps at FF), with no pin over the slew limit,
-and DRC, LVS, routing, clocks, the grid, IR drop and gate-level simulation
-passed, as did the own checks (scan shift, four-state reset, floorplan,
-targets) and the views. The verdict was SIGNOFF FAIL all the same, because
-the commit still carried eco-05's two pending rows (hold and slew), under
-which nothing failed any more, and the sign-off command fails such a row.
-The rows are removed, so signoff/pending is empty, and `make signoff` runs
-again at the commit that removes them on full-08's stages, which its
-content stamps find up to date. Until that run is recorded here, the design
-is **not signed off**.
+The design is **signed off**: `make signoff` at 482d546 ended in SIGNOFF
+PASS, with the own checks (scan shift, four-state reset, floorplan,
+targets) and the views passing. Every stage of its database came from run
+full-08 (runs/full-08.rst), which ran them all at 5090201 from an empty
+build folder; 482d546 changes no input of a stage (it adds records and
+empties signoff/pending), so every stage read "up to date" from its
+content stamps, and only the views' read-back and the checks ran again.
+full-08's own sign-off passed every check of the design but failed on two
+stale pending rows of eco-05, under which nothing failed any more.
 
-Hold at FF passes by 0.001 ps. The ECO's threshold-voltage swaps take it
-from -5.1 ps on the route to there, and the margin is below a picosecond.
+Setup passed at every corner and mode (+3.0 ps at SS), hold as well
+(+0.001 ps at FF, +3.1 ps at TT), with no pin over the slew limit. Hold at
+FF passes by 0.001 ps: the ECO's threshold-voltage swaps took it from
+-5.1 ps on the route, and the margin is below a picosecond.
 
 The acceptance reports of full-08 (lane stage timing with scan inputs,
-lane fanout, cells by unit) are in runs/acceptance-full-08.txt. Release 1.0
-is not marked yet.
+lane fanout, cells by unit) are in runs/acceptance-full-08.txt.
+
+## Release 1.0
+
+Release 1.0 is commit 482d546. It holds the frozen RTL of a90eed9, the
+flow that made full-08, and signoff/pending empty; `make` rebuilds every
+view of it from the checkout, and `make signoff` at it gave SIGNOFF PASS
+(runs/full-08.rst). Its figures are those of the table below.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
 shared units about 30,000 (doc/specification.rst, section Size), so one
@@ -82,7 +86,7 @@ test.
 | Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` |
 | Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` |
 | Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack and electrical failed only on eco-05's pending rows, under which nothing failed (rows now removed) | 5090201, run full-08, `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
@@ -128,7 +132,8 @@ It runs the reference model's tests, `signoff run signoff/neptunite_int.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 (which fails on an unconstrained endpoint, an SDC warning, an illegal macro or
 an unconnected supply), `signoff run --early` on the globally placed database,
-and the floorplan check. From a clean clone at fc0eb86, with an empty HOME,
+and the floorplan check. The CI run on a clean checkout of main at 5090201
+passed in 23 minutes (1,360 s). From a clean clone at fc0eb86, with an empty HOME,
 `.ci/run` passed in 29 minutes (1,763 s) on this 15-core machine, with
 synthesis 5.6 minutes (333 s) and global placement 17.3 (1,036 s). It ran at
 the lowest priority beside the first stages of run full-06, so the figure is
