@@ -69,21 +69,26 @@ check_targets_eco:
 # ROUTE OF THE CHANGED NETS
 # Every other net is held as fixed special wiring in a scratch session, the
 # changed nets are routed to the router's end, and their wires are spliced
-# into the patched database (flow/eco_route.tcl).
+# into the patched database (flow/eco_route.tcl). Rounds of rerouting with
+# guards on held line ends follow until the whole-die check finds no new
+# marker: at most ECO_ROUTE_ROUNDS rounds, ECO_ROUTE_BUDGET seconds a route.
 ECO_ROUTE_DIR := $(ECO_RESULTS)/route
 .PHONY: eco_route eco_finish eco_timing eco_build
 
+export ECO_ROUTE_ROUNDS ?= 6
+export ECO_ROUTE_BUDGET ?= 2400
+
 eco_route: eco_patch
 	@$(ECO_ENV) ECO_FOLDER=$(ECO_ROUTE_DIR) \
-	  $(STAGE) 6_2_eco_route $(ECO_RESULTS)/eco/5_route.odb "$(DETAIL_SETTINGS)" \
+	  $(STAGE) 6_2_eco_route $(ECO_RESULTS)/eco/5_route.odb \
+	  "$(DETAIL_SETTINGS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_BUDGET)" \
 	  $(ECO_RESULTS)/eco_1_patch.odb $(ECO_RESULTS)/eco_1_patch.def $(ECO_RESULTS)/eco_nets.txt \
-	  flow/eco_route.tcl scripts/eco_hold_wires.py scripts/eco_splice_wires.py \
+	  flow/eco_route.tcl scripts/eco_hold_wires.py scripts/eco_splice_wires.py scripts/eco_route_round.py \
 	  -- sh -c "rm -rf $(ECO_ROUTE_DIR) && mkdir -p $(ECO_ROUTE_DIR) $(ECO_RESULTS)/eco \
 	    && ln -s $(ECO_RESULTS)/eco_1_patch.odb $(ECO_ROUTE_DIR)/patched.odb \
 	    && ln -s $(ECO_RESULTS)/eco_1_patch.def $(ECO_ROUTE_DIR)/patched.def \
 	    && cp $(ECO_RESULTS)/eco_nets.txt $(ECO_ROUTE_DIR)/nets.txt \
-	    && ECO_STEP=route $(OPENROAD) flow/eco_route.tcl \
-	    && ECO_STEP=splice $(OPENROAD) flow/eco_route.tcl \
+	    && ECO_STEP=rounds $(OPENROAD) flow/eco_route.tcl \
 	    && cp $(ECO_ROUTE_DIR)/eco_routed.odb $(ECO_RESULTS)/eco/5_route.odb"
 
 # FINISH
@@ -106,4 +111,29 @@ eco_timing: eco_finish
 	  scripts/checks_common.tcl flow/eco_timing.tcl \
 	  -- $(OPENROAD) flow/eco_timing.tcl
 
-eco_build: eco_synth eco_timing
+# VIEWS
+# The 1.0 views stage on the ECO's final database: netlist, parasitics,
+# GDS, abstract LEF, Liberty at three corners and the SDC of both modes,
+# each read back by scripts/check_views.tcl.
+ECO_VIEWS := $(ECO_RESULTS)/views
+.PHONY: eco_views
+
+eco_views: eco_timing
+	@$(ECO_ENV) $(STAGE) 7_views $(ECO_VIEWS)/$(DESIGN)_ff.lib "$(BACKEND_SETTINGS)" \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/reports/6_final_timing.txt $(CONSTRAINTS) constraints/shift.sdc $(SETUP) $(RVT) flow/views.tcl \
+	  $(VIEW_CHECK) scripts/checks_common.tcl \
+	  -- sh -c "rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS) \
+	    && cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/$(DESIGN).v \
+	    && cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/$(DESIGN).spef \
+	    && cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/$(DESIGN).gds \
+	    && VIEW=abstract $(OPENROAD) flow/views.tcl \
+	    && VIEW=func $(OPENROAD) flow/views.tcl \
+	    && VIEW=shift SDC=$(CURDIR)/constraints/shift.sdc $(OPENROAD) flow/views.tcl \
+	    && VIEW=ss $(OPENROAD) flow/views.tcl && VIEW=tt $(OPENROAD) flow/views.tcl \
+	    && VIEW=ff $(OPENROAD) flow/views.tcl \
+	    && CHECK=lef $(OPENROAD) $(VIEW_CHECK) && CHECK=liberty $(STA) $(VIEW_CHECK) \
+	    && CHECK=func_ss $(STA) $(VIEW_CHECK) && CHECK=func_ff $(STA) $(VIEW_CHECK) \
+	    && CHECK=shift_ss $(STA) $(VIEW_CHECK) && CHECK=shift_ff $(STA) $(VIEW_CHECK)"
+
+eco_build: eco_synth eco_timing eco_views

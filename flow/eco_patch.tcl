@@ -493,8 +493,37 @@ proc guard {net} {
   return $output
 }
 
+# Whether a net feeds scan inputs and nothing else, through buffers: SI
+# pins, buffers whose own nets do the same, and scan_out ports.
+proc scan_only {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      incr loads
+    } elseif {[chain_is_buffer $master] && [scan_only [chain_output_net [$iterm getInst]]]} {
+      incr loads
+    } else {
+      return 0
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 # The pin where a flop's chain hop leaves its QN net: the next SI, or the
-# input of the first buffer on the way to it.
+# input of the first buffer on the way to it. Such a buffer must feed scan
+# inputs only: 1.0's hold buffers on a QN net can drive logic as well as
+# the next SI, and moving one would move that logic too.
 proc hop_pin {inst} {
   set net [[$inst findITerm QN] getNet]
   foreach iterm [$net getITerms] {
@@ -503,7 +532,7 @@ proc hop_pin {inst} {
     if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       return $iterm
     }
-    if {[chain_is_buffer $master] && [llength [chain_next [chain_output_net [$iterm getInst]] 0]]} {
+    if {[chain_is_buffer $master] && [scan_only [chain_output_net [$iterm getInst]]]} {
       return $iterm
     }
   }

@@ -1,7 +1,7 @@
 set folder $::env(ECO_FOLDER)
 set step $::env(ECO_STEP)
-if {$step ni {route splice check}} {
-  error "ECO_STEP is $step, not route, splice or check"
+if {$step ni {rounds route splice check}} {
+  error "ECO_STEP is $step, not rounds, route, splice or check"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
@@ -22,7 +22,132 @@ if {$step eq "check"} {
   exit
 }
 
-set file [open $folder/nets.txt]
+# ROUNDS
+# The router's checker leaves out corner spacing between a routed wire and
+# a held one (eco-06), so a round is judged by the whole-die check of the
+# spliced database, against the check of the patched one: the checker finds
+# markers on 1.0's wires read back (838 on the patched database of eco-06),
+# which are not new. The check runs on the whole die because a -box check
+# drops markers of nets that leave the box. Round 0 routes every changed net. Each later round
+# starts from the last splice and routes again only the nets in its new
+# markers, with a guard rectangle on the held net of each such marker
+# (scripts/eco_route_round.py), until a splice adds no marker.
+# ECO_ROUTE_ROUNDS bounds the rounds and ECO_ROUTE_BUDGET (seconds) each
+# route.
+# Each step runs in a session of its own, with its settings in the
+# environment; each key is put back afterwards one by one (unsetting the
+# whole env array would cut it off from the environment).
+proc substep {name arguments} {
+  lappend arguments ECO_STEP $name
+  set saved {}
+  foreach {key value} $arguments {
+    if {[info exists ::env($key)]} {
+      dict set saved $key $::env($key)
+    }
+    set ::env($key) $value
+  }
+  set code [catch {exec {*}$::substep_prefix openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr} result]
+  foreach {key value} $arguments {
+    if {[dict exists $saved $key]} {
+      set ::env($key) [dict get $saved $key]
+    } else {
+      unset ::env($key)
+    }
+  }
+  if {$code} {
+    error "ECO $name step failed: $result"
+  }
+}
+proc run_check {database report} {
+  set start [clock seconds]
+  substep check [list ECO_CHECK_DB $database ECO_CHECK_REPORT $report]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  puts "ECO rounds: check_drc found [regexp -all -line {^\s*violation type:} $text] markers on [file tail $database] in [expr {[clock seconds] - $start}] s"
+}
+
+if {$step eq "rounds"} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne "" ? $::env(ECO_ROUTE_ROUNDS) : 6}]
+  set budget [expr {[info exists ::env(ECO_ROUTE_BUDGET)] && $::env(ECO_ROUTE_BUDGET) ne "" ? $::env(ECO_ROUTE_BUDGET) : 2400}]
+  # A route that has not ended clean after 16 iterations is held up by a
+  # held wire (eco-06: 7 markers from iteration 6 to 64), so it stops there
+  # and the held nets in its markers join it.
+  if {![info exists ::env(ECO_ROUTE_ITERATIONS)] || $::env(ECO_ROUTE_ITERATIONS) eq ""} {
+    set ::env(ECO_ROUTE_ITERATIONS) 16
+  }
+  set ::substep_prefix {}
+  file delete -force $folder/guards.txt $folder/listed.txt $folder/eco_routed.odb
+  close [open $folder/guards.txt w]
+  file copy $folder/nets.txt $folder/listed.txt
+  run_check $folder/patched.odb $folder/check_patched.rpt
+  set base_odb $folder/patched.odb
+  set base_def $folder/patched.def
+  set nets $folder/nets.txt
+  for {set round 0} {$round < $rounds} {incr round} {
+    set dir $folder/round-$round
+    file delete -force $dir
+    file mkdir $dir
+    file copy $nets $dir/nets.txt
+    set start [clock seconds]
+    # A marker that the router cannot clear names the held wire in its way:
+    # that net joins the round and the route runs again, three times at most.
+    set ::substep_prefix [list timeout $budget]
+    for {set try 0} {1} {incr try} {
+      if {![catch {substep route [list ECO_ROUND_DIR $dir ECO_BASE_DEF $base_def ECO_GUARDS $folder/guards.txt]} result]} {
+        break
+      }
+      if {$try >= 3 || ![file exists $dir/held_in_markers.txt] || [file size $dir/held_in_markers.txt] == 0} {
+        error $result
+      }
+      set file [open $dir/held_in_markers.txt]
+      set blocking [split [string trim [read $file]] "\n"]
+      close $file
+      puts "ECO rounds: round $round routes again with the held nets in its markers: $blocking"
+      set file [open $dir/nets.txt a]
+      puts $file [join $blocking "\n"]
+      close $file
+      set file [open $folder/listed.txt a]
+      puts $file [join $blocking "\n"]
+      close $file
+      file delete $dir/held_in_markers.txt
+    }
+    set ::substep_prefix {}
+    substep splice [list ECO_ROUND_DIR $dir ECO_BASE_ODB $base_odb ECO_BASE_DEF $base_def]
+    run_check $dir/spliced.odb $dir/check_spliced.rpt
+    set verdict [exec $python $scripts/eco_route_round.py --before $folder/check_patched.rpt \
+      --after $dir/check_spliced.rpt --listed $folder/listed.txt \
+      --lef $platform/lef/asap7_tech_1x_201209.lef --guards $folder/guards.txt --next $dir/next.txt]
+    puts "ECO rounds: round $round took [expr {[clock seconds] - $start}] s; $verdict"
+    if {![regexp { (\d+) new } $verdict match new]} {
+      error "cannot read the round's verdict: $verdict"
+    }
+    if {$new == 0} {
+      file copy $dir/spliced.odb $folder/eco_routed.odb
+      puts "ECO rounds: no new marker after round $round; [llength [split [string trim [read [set f [open $folder/listed.txt]]]] "\n"]] nets routed"
+      close $f
+      exit
+    }
+    # The next round's nets join the routed ones.
+    set file [open $dir/next.txt]
+    set next [split [string trim [read $file]] "\n"]
+    close $file
+    set file [open $folder/listed.txt]
+    set listed [split [string trim [read $file]] "\n"]
+    close $file
+    set file [open $folder/listed.txt w]
+    puts $file [join [lsort -unique [concat $listed $next]] "\n"]
+    close $file
+    set base_odb $dir/spliced.odb
+    set base_def $dir/spliced.def
+    set nets $dir/next.txt
+  }
+  error "the route left new markers after $rounds rounds, see $dir/check_spliced.rpt"
+}
+
+set round [expr {[info exists ::env(ECO_ROUND_DIR)] ? $::env(ECO_ROUND_DIR) : $folder}]
+set file [open $round/nets.txt]
 set names {}
 foreach line [split [read $file] "\n"] {
   set line [string trim $line]
@@ -32,7 +157,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {![llength $names]} {
-  error "$folder/nets.txt lists no net"
+  error "$round/nets.txt lists no net"
 }
 
 # ROUTE STEP
@@ -40,9 +165,14 @@ if {![llength $names]} {
 # special net, whose wires the routers take as fixed shapes, so only the
 # listed nets are routed.
 if {$step eq "route"} {
-  file delete -force $folder/held.def $folder/routed.def $folder/routed_with_markers.def $folder/route_drc.rpt
-  exec $python $scripts/eco_hold_wires.py --def $folder/patched.def --nets $folder/nets.txt \
-    --lef $platform/lef/asap7_tech_1x_201209.lef --out $folder/held.def >@ stdout
+  file delete -force $round/held.def $round/routed.def $round/routed_with_markers.def $round/route_drc.rpt
+  set base_def [expr {[info exists ::env(ECO_BASE_DEF)] ? $::env(ECO_BASE_DEF) : "$folder/patched.def"}]
+  set guards {}
+  if {[info exists ::env(ECO_GUARDS)] && [file size $::env(ECO_GUARDS)] > 0} {
+    set guards [list --guards $::env(ECO_GUARDS)]
+  }
+  exec $python $scripts/eco_hold_wires.py --def $base_def --nets $round/nets.txt \
+    --lef $platform/lef/asap7_tech_1x_201209.lef --out $round/held.def {*}$guards >@ stdout
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   if {[info exists ::env(CELL_LEFS)]} {
@@ -57,7 +187,7 @@ if {$step eq "route"} {
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  read_def $folder/held.def
+  read_def $round/held.def
   set block [ord::get_db_block]
 
   set listed {}
@@ -115,14 +245,14 @@ if {$step eq "route"} {
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     set iteration_arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   }
-  detailed_route {*}$iteration_arguments -output_drc $folder/route_drc.rpt -verbose 1
+  detailed_route {*}$iteration_arguments -output_drc $round/route_drc.rpt -verbose 1
   set markers [drt::detailed_route_num_drvs]
   puts "ECO route: $markers markers after [expr {[clock seconds] - $start}] s"
 
-  if {![file exists $folder/route_drc.rpt]} {
+  if {![file exists $round/route_drc.rpt]} {
     error "detailed routing wrote no DRC report"
   }
-  set file [open $folder/route_drc.rpt]
+  set file [open $round/route_drc.rpt]
   set text [read $file]
   close $file
   set reported [regexp -all -line {^\s*violation type:} $text]
@@ -133,7 +263,7 @@ if {$step eq "route"} {
   # which has to join nets.txt. The wiring goes to a DEF of its own, so
   # that the splice step never reads it.
   if {$markers} {
-    write_def $folder/routed_with_markers.def
+    write_def $round/routed_with_markers.def
     set held {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
       set net [$block findNet $name]
@@ -141,7 +271,10 @@ if {$step eq "route"} {
         dict set held $name 1
       }
     }
-    error "detailed routing ended with $markers markers, see $folder/route_drc.rpt; held nets in them: [dict keys $held]"
+    set file [open $round/held_in_markers.txt w]
+    puts -nonewline $file [join [dict keys $held] "\n"]
+    close $file
+    error "detailed routing ended with $markers markers, see $round/route_drc.rpt; held nets in them: [dict keys $held]"
   }
   set unrouted {}
   dict for {name net} $listed {
@@ -155,14 +288,14 @@ if {$step eq "route"} {
   foreach net $spaced {
     $net setNonDefaultRule NULL
   }
-  write_def $folder/routed.def
+  write_def $round/routed.def
   # The wires still name the rule, which the patched design lacks. Its
   # widths are the layers' own, so the name goes and the shapes stay.
   if {[llength $spaced]} {
-    set file [open $folder/routed.def]
+    set file [open $round/routed.def]
     set text [read $file]
     close $file
-    set file [open $folder/routed.def w]
+    set file [open $round/routed.def w]
     puts -nonewline $file [string map {" TAPERRULE eco_spacing" ""} $text]
     close $file
   }
@@ -171,86 +304,25 @@ if {$step eq "route"} {
 }
 
 # SPLICE STEP
-# read_def -floorplan_initialize on the patched database replaces the wires
-# of the nets in splice.def and keeps every other object, guides and
-# placement status included. The listed nets keep the guides of their old
-# route, and the reader reverses the order of their pins. A fresh database
-# read from a spliced DEF lost the global route guides and turned LOCKED
-# cells FIRM, and read_def -incremental leaves nets alone.
-file delete -force $folder/splice.def $folder/spliced.def $folder/spliced.odb $folder/eco_routed.odb \
-  $folder/check_patched.rpt $folder/check_spliced.rpt
-exec $python $scripts/eco_splice_wires.py splice --routed $folder/routed.def \
-  --patched $folder/patched.def --nets $folder/nets.txt --out $folder/splice.def >@ stdout
-read_db $folder/patched.odb
-read_def -floorplan_initialize $folder/splice.def
-write_db $folder/spliced.odb
-write_def $folder/spliced.def
-exec $python $scripts/eco_splice_wires.py compare --before $folder/patched.def \
-  --after $folder/spliced.def --routed $folder/routed.def --nets $folder/nets.txt >@ stdout
+# read_db of the round's start and read_def -floorplan_initialize replace
+# the wires of the nets in splice.def and keep every other object, guides
+# and placement status included. The listed nets keep the guides of their
+# old route, and the reader reverses the order of their pins. A fresh
+# database read from a spliced DEF lost the global route guides and turned
+# LOCKED cells FIRM, and read_def -incremental leaves nets alone. The
+# rounds step checks the result.
+set base_odb [expr {[info exists ::env(ECO_BASE_ODB)] ? $::env(ECO_BASE_ODB) : "$folder/patched.odb"}]
+set base_def [expr {[info exists ::env(ECO_BASE_DEF)] ? $::env(ECO_BASE_DEF) : "$folder/patched.def"}]
+file delete -force $round/splice.def $round/spliced.def $round/spliced.odb $round/check_spliced.rpt
+exec $python $scripts/eco_splice_wires.py splice --routed $round/routed.def \
+  --patched $base_def --nets $round/nets.txt --out $round/splice.def >@ stdout
+read_db $base_odb
+read_def -floorplan_initialize $round/splice.def
+write_db $round/spliced.odb
+write_def $round/spliced.def
+exec $python $scripts/eco_splice_wires.py compare --before $base_def \
+  --after $round/spliced.def --routed $round/routed.def --nets $round/nets.txt >@ stdout
 if {![design_is_routed -verbose]} {
   error "the spliced database has unrouted nets"
 }
-
-# CHECKS
-# On a design that the router had left with no marker the checker found 160
-# (end-of-line keepout, spacing, corner spacing, M3 minimum width), so the
-# spliced design is judged against the patched one. It runs on the whole
-# die because a -box check drops markers of nets that leave the box.
-proc check_markers {database report} {
-  set start [clock seconds]
-  set ::env(ECO_STEP) check
-  set ::env(ECO_CHECK_DB) $database
-  set ::env(ECO_CHECK_REPORT) $report
-  exec openroad -no_init -no_splash -exit [info script] >@ stdout
-  set ::env(ECO_STEP) splice
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set markers {}
-  foreach {match type sources box} [regexp -all -inline -line \
-      {^\s*violation type:\s*(.*)\n\s*srcs:\s*(.*)\n\s*bbox = (.*)$} $text] {
-    dict set markers "$type | $box | $sources" $sources
-  }
-  if {[dict size $markers] != [regexp -all -line {^\s*violation type:} $text]} {
-    error "$report holds markers that could not be read"
-  }
-  puts "ECO splice: check_drc found [dict size $markers] markers on [file tail $database] in [expr {[clock seconds] - $start}] s"
-  return $markers
-}
-set before [check_markers $folder/patched.odb $folder/check_patched.rpt]
-set after [check_markers $folder/spliced.odb $folder/check_spliced.rpt]
-
-# A marker is new when the patched design lacks it, or when it names a
-# listed net or a cell: a new cell can land under or beside a held wire,
-# which no router saw and which the patched design shows as well. Every
-# unlisted net in a new marker has to join nets.txt.
-set listed {}
-foreach name $names {
-  dict set listed $name 1
-}
-set new {}
-set unlisted {}
-dict for {key sources} $after {
-  set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
-  set touches_listed 0
-  foreach name $nets {
-    if {[dict exists $listed $name]} {
-      set touches_listed 1
-    }
-  }
-  if {[dict exists $before $key] && !$touches_listed && ![string match *inst:* $sources]} {
-    continue
-  }
-  lappend new $key
-  foreach name $nets {
-    if {![dict exists $listed $name] && $name ni {VDD VSS}} {
-      dict set unlisted $name 1
-    }
-  }
-}
-puts "ECO splice: [llength $new] new markers, [expr {[dict size $after] - [llength $new]}] markers of the patched design"
-if {[llength $new]} {
-  error "the splice left [llength $new] new markers, see $folder/check_spliced.rpt; unlisted nets in them: [dict keys $unlisted]"
-}
-file rename $folder/spliced.odb $folder/eco_routed.odb
-puts "ECO splice: [llength $names] nets spliced into eco_routed.odb, no new marker"
+puts "ECO splice: [llength $names] nets spliced into [file tail $round]/spliced.odb"

@@ -380,7 +380,27 @@ def routed_entry(net):
 
 
 # MAIN
-def hold(def_path, net_list, lef_paths, out_path):
+def read_guards(path):
+    # One guard a line: held net, layer, and a rectangle in DEF units.
+    guards = {}
+    if path is None:
+        return guards
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                raise DefError(f"{path}:{number}: a guard is net, layer and four coordinates")
+            name, layer = words[:2]
+            x1, y1, x2, y2 = (int(value) for value in words[2:])
+            if x1 >= x2 or y1 >= y2:
+                raise DefError(f"{path}:{number}: empty guard rectangle")
+            guards.setdefault(name, set()).add(f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+    return guards
+
+
+def hold(def_path, net_list, lef_paths, out_path, guard_path=None):
     technology = Technology()
     for path in lef_paths:
         technology.read_lef(path)
@@ -391,6 +411,12 @@ def hold(def_path, net_list, lef_paths, out_path):
         routed = {line.strip() for line in file if line.strip() and not line.startswith("#")}
     if not routed:
         raise DefError(f"{net_list} lists no net")
+    guards = read_guards(guard_path)
+    guarded = set()
+    # A guarded net that is routed in this round needs no guard: the router
+    # sees it as a regular net.
+    for name in routed & set(guards):
+        del guards[name]
 
     folder = os.path.dirname(os.path.abspath(out_path))
     pieces = {key: tempfile.TemporaryFile("w+", dir=folder) for key in
@@ -476,6 +502,9 @@ def hold(def_path, net_list, lef_paths, out_path):
                                 unrouted.append(net.name)
                             bare_count += 1
                         lines, rectangles = converter.convert(net)
+                        if net.name in guards:
+                            rectangles.extend(sorted(guards[net.name]))
+                            guarded.add(net.name)
                         pieces["held"].write(held_entry(net, lines, rectangles))
                         held_count += 1
                     section_lines = []
@@ -493,6 +522,9 @@ def hold(def_path, net_list, lef_paths, out_path):
         raise DefError(f"listed nets are special nets: {', '.join(special[:10])}")
     if missing:
         raise DefError(f"{len(missing)} listed nets are not in NETS: {', '.join(missing[:10])}")
+    stray = sorted(set(guards) - guarded)
+    if stray:
+        raise DefError(f"{len(stray)} guarded nets are not held regular nets: {', '.join(stray[:10])}")
 
     # ASSEMBLY
     with open(out_path, "w") as out:
@@ -517,7 +549,8 @@ def hold(def_path, net_list, lef_paths, out_path):
         piece.close()
     print(f"eco_hold_wires: {held_count} nets held as special wiring "
           f"({converter.shapes} shapes, {bare_count} without wiring and under two pins), "
-          f"{len(found)} nets left to route")
+          f"{len(found)} nets left to route, "
+          f"{sum(len(guards[name]) for name in guarded)} guards on {len(guarded)} held nets")
 
 
 def main():
@@ -528,9 +561,10 @@ def main():
     parser.add_argument("--nets", required=True, help="nets to route, one name a line as in the DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF (repeatable)")
     parser.add_argument("--out", required=True, help="held DEF to write")
+    parser.add_argument("--guards", help="guard rectangles of held nets (scratch session only)")
     arguments = parser.parse_args()
     try:
-        hold(arguments.def_path, arguments.nets, arguments.lef, arguments.out)
+        hold(arguments.def_path, arguments.nets, arguments.lef, arguments.out, arguments.guards)
     except (DefError, OSError, ValueError, IndexError) as error:
         if os.path.exists(arguments.out):
             os.remove(arguments.out)
