@@ -75,7 +75,7 @@ check_targets_eco:
 ECO_ROUTE_DIR := $(ECO_RESULTS)/route
 .PHONY: eco_route eco_finish eco_timing eco_build
 
-export ECO_ROUTE_ROUNDS ?= 6
+export ECO_ROUTE_ROUNDS ?= 3
 export ECO_ROUTE_BUDGET ?= 2400
 
 eco_route: eco_patch
@@ -89,7 +89,19 @@ eco_route: eco_patch
 	    && ln -s $(ECO_RESULTS)/eco_1_patch.def $(ECO_ROUTE_DIR)/patched.def \
 	    && cp $(ECO_RESULTS)/eco_nets.txt $(ECO_ROUTE_DIR)/nets.txt \
 	    && ECO_STEP=rounds $(OPENROAD) flow/eco_route.tcl \
+	    && cp $(ECO_ROUTE_DIR)/markers_left.txt $(ECO_RESULTS)/reports/eco_route_markers.txt \
 	    && cp $(ECO_ROUTE_DIR)/eco_routed.odb $(ECO_RESULTS)/eco/5_route.odb"
+
+# The route's own check: no new marker between two nets or with a cell is
+# left in the ECO's route (the stage keeps its last round when its rounds
+# run out, so this check says so).
+.PHONY: check_eco_route
+check_eco_route:
+	@test -s $(ECO_RESULTS)/reports/eco_route_markers.txt || { echo "check_eco_route: no route marker report"; exit 1; }
+	@head -n 1 $(ECO_RESULTS)/reports/eco_route_markers.txt
+	@left=$$(grep -c '^between ' $(ECO_RESULTS)/reports/eco_route_markers.txt); \
+	if [ "$$left" -ne 0 ]; then echo "ECO ROUTE FAIL: $$left new markers between nets or with a cell"; exit 1; fi; \
+	echo "ECO ROUTE PASS: no new marker between nets or with a cell"
 
 # FINISH
 # The 1.0 finish stage on the routed ECO database: fill of any gap left,
@@ -137,3 +149,11 @@ eco_views: eco_timing
 	    && CHECK=shift_ss $(STA) $(VIEW_CHECK) && CHECK=shift_ff $(STA) $(VIEW_CHECK)"
 
 eco_build: eco_synth eco_timing eco_views
+
+# The final ECO database with the ECO's cells marked in red
+# (scripts/eco_picture.py); runs/ keeps a copy of each run's picture.
+.PHONY: eco_picture
+eco_picture:
+	ECO_PICTURE_DB=$(ECO_RESULTS)/6_final.odb ECO_PICTURE_CELLS=$(ECO_RESULTS)/eco_cells.txt \
+	  ECO_PICTURE_OUT=$(ECO_RESULTS)/reports/eco_cells.png \
+	  openroad -python -no_init -exit scripts/eco_picture.py

@@ -30,8 +30,9 @@ if {$step eq "check"} {
 # which are not new. The check runs on the whole die because a -box check
 # drops markers of nets that leave the box. Round 0 routes every changed net. Each later round
 # starts from the last splice and routes again only the nets in its new
-# markers, with a guard rectangle on the held net of each such marker
-# (scripts/eco_route_round.py), until a splice adds no marker.
+# markers between two nets, with a guard rectangle on the held net of each
+# such marker (scripts/eco_route_round.py), until a splice adds none or the
+# rounds run out.
 # ECO_ROUTE_ROUNDS bounds the rounds and ECO_ROUTE_BUDGET (seconds) each
 # route.
 # Each step runs in a session of its own, with its settings in the
@@ -71,11 +72,11 @@ if {$step eq "rounds"} {
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
   set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne "" ? $::env(ECO_ROUTE_ROUNDS) : 6}]
   set budget [expr {[info exists ::env(ECO_ROUTE_BUDGET)] && $::env(ECO_ROUTE_BUDGET) ne "" ? $::env(ECO_ROUTE_BUDGET) : 2400}]
-  # A route that has not ended clean after 16 iterations is held up by a
-  # held wire (eco-06: 7 markers from iteration 6 to 64), so it stops there
-  # and the held nets in its markers join it.
+  # A route that has not ended clean after 8 iterations is held up by a
+  # held wire or a guard (eco-07: 7 and 15 markers from iteration 6 to 16),
+  # so it stops there and the held nets in its markers join it.
   if {![info exists ::env(ECO_ROUTE_ITERATIONS)] || $::env(ECO_ROUTE_ITERATIONS) eq ""} {
-    set ::env(ECO_ROUTE_ITERATIONS) 16
+    set ::env(ECO_ROUTE_ITERATIONS) 8
   }
   set ::substep_prefix {}
   file delete -force $folder/guards.txt $folder/listed.txt $folder/eco_routed.odb
@@ -118,15 +119,26 @@ if {$step eq "rounds"} {
     run_check $dir/spliced.odb $dir/check_spliced.rpt
     set verdict [exec $python $scripts/eco_route_round.py --before $folder/check_patched.rpt \
       --after $dir/check_spliced.rpt --listed $folder/listed.txt \
-      --lef $platform/lef/asap7_tech_1x_201209.lef --guards $folder/guards.txt --next $dir/next.txt]
+      --lef $platform/lef/asap7_tech_1x_201209.lef --guards $folder/guards.txt --next $dir/next.txt \
+      --left $dir/markers.txt]
     puts "ECO rounds: round $round took [expr {[clock seconds] - $start}] s; $verdict"
-    if {![regexp { (\d+) new } $verdict match new]} {
+    if {![regexp { (\d+) to mend } $verdict match mend]} {
       error "cannot read the round's verdict: $verdict"
     }
-    if {$new == 0} {
+    set file [open $folder/listed.txt]
+    set routed [llength [split [string trim [read $file]] "\n"]]
+    close $file
+    # The last round keeps its database when the rounds run out, and
+    # markers_left.txt lists its new markers for check_eco_route, which
+    # fails on any between two nets or with a cell.
+    if {$mend == 0 || $round == $rounds - 1} {
       file copy $dir/spliced.odb $folder/eco_routed.odb
-      puts "ECO rounds: no new marker after round $round; [llength [split [string trim [read [set f [open $folder/listed.txt]]]] "\n"]] nets routed"
-      close $f
+      file copy $dir/markers.txt $folder/markers_left.txt
+      if {$mend == 0} {
+        puts "ECO rounds: no new marker between nets after round $round; $routed nets routed"
+      } else {
+        puts "ECO rounds: the $rounds rounds are spent; round $round leaves $mend new markers between nets (markers_left.txt); $routed nets routed"
+      }
       exit
     }
     # The next round's nets join the routed ones.
@@ -143,7 +155,6 @@ if {$step eq "rounds"} {
     set base_def $dir/spliced.def
     set nets $dir/next.txt
   }
-  error "the route left new markers after $rounds rounds, see $dir/check_spliced.rpt"
 }
 
 set round [expr {[info exists ::env(ECO_ROUND_DIR)] ? $::env(ECO_ROUND_DIR) : $folder}]

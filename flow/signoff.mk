@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 # The two sign-off runs go one after the other, since each loads the whole
 # block; the own checks run beside them.
 SIGNOFF_CHECKS := signoff_runs scan_shift reset_x check_floorplan check_targets \
-  scan_shift_eco reset_x_eco check_targets_eco
+  scan_shift_eco reset_x_eco check_targets_eco check_eco_route
 SIGNOFF_LOGS := $(CURDIR)/build/signoff/steps
 
 .PHONY: signoff signoff_full signoff_eco signoff_runs
@@ -70,8 +70,9 @@ signoff_eco:
 	  test $$status -eq 0 && grep -q '^SIGNOFF PASS' build/signoff/eco.log
 
 # Both runs go to their verdicts, and the step passes only if both pass.
+# The ECO's run goes first: it is the one whose database changed last.
 signoff_runs:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff_full || status=1; \
 	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_full || status=1; \
 	exit $$status

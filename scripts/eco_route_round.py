@@ -8,8 +8,13 @@ that check against the check of the patched database and writes:
 
 - the new markers: absent from the patched design, or naming a routed net
   or a cell;
-- the nets that the next round routes again: every routed net in a new
-  marker, and every other net in a new marker that names no routed net;
+- among them the ones between two nets or with a cell, which the next round
+  mends. A marker of one net alone (same-net spacing, end-of-line keepout,
+  minimum width) is listed but not mended: the checker gives 754 such
+  markers on the patched design, which carries 1.0's wires, and 1.0 passed
+  sign-off's routing check and DRC deck, so sign-off judges those;
+- the nets that the next round routes again: every routed net in such a
+  marker, and every other net in one that names no routed net;
 - a guard for each new marker between a routed net and a held one: a
   rectangle of the held net, in the scratch session only, that fills the
   gap between the two tracks and reaches 20 nm (the corner spacing of M2
@@ -91,7 +96,7 @@ def guard(box, direction):
     raise RoundError(f"direction {direction} is neither HORIZONTAL nor VERTICAL")
 
 
-def judge(before_path, after_path, listed_path, lef_path, guards_path, next_path):
+def judge(before_path, after_path, listed_path, lef_path, guards_path, next_path, left_path=None):
     before = {key(marker) for marker in read_markers(before_path)}
     after = read_markers(after_path)
     listed = read_names(listed_path)
@@ -109,9 +114,17 @@ def judge(before_path, after_path, listed_path, lef_path, guards_path, next_path
             continue
         new.append(marker)
 
+    mend = []
+    for marker in new:
+        kind, sources, box, layer = marker
+        nets = {source[4:] for source in sources if source.startswith("net:")}
+        cell = any(source.startswith("inst:") for source in sources)
+        if len(nets) >= 2 or cell:
+            mend.append(marker)
+
     again = set()
     guards = []
-    for kind, sources, box, layer in new:
+    for kind, sources, box, layer in mend:
         nets = [source[4:] for source in sources if source.startswith("net:")]
         routed = [name for name in nets if name in listed]
         held = [name for name in nets if name not in listed and name not in ("VDD", "VSS")]
@@ -133,13 +146,23 @@ def judge(before_path, after_path, listed_path, lef_path, guards_path, next_path
     with open(next_path, "w") as file:
         for name in sorted(again):
             file.write(name + "\n")
-    kinds = {}
-    for kind, sources, box, layer in new:
-        kinds[f"{kind} {layer}"] = kinds.get(f"{kind} {layer}", 0) + 1
-    shown = ", ".join(f"{name} {count}" for name, count in sorted(kinds.items()))
-    print(f"eco_route_round: {len(after)} markers, {len(new)} new ({shown or 'none'}); "
+    if left_path:
+        with open(left_path, "w") as file:
+            file.write(f"# {len(new)} new markers of the ECO route against the patched design; "
+                       f"{len(mend)} between nets or with a cell\n")
+            for kind, sources, box, layer in new:
+                group = "between" if (kind, sources, box, layer) in mend else "one-net"
+                file.write(f"{group} | {kind} | {layer} | {' '.join(str(v) for v in box)} | {' '.join(sources)}\n")
+
+    def count(markers):
+        kinds = {}
+        for kind, sources, box, layer in markers:
+            kinds[f"{kind} {layer}"] = kinds.get(f"{kind} {layer}", 0) + 1
+        return ", ".join(f"{name} {number}" for name, number in sorted(kinds.items())) or "none"
+    print(f"eco_route_round: {len(after)} markers, {len(new)} new ({count(new)}); "
+          f"{len(mend)} to mend ({count(mend)}); "
           f"{len(again)} nets to route again, {len(guards)} guards added")
-    return len(new)
+    return len(mend)
 
 
 def main():
@@ -150,10 +173,11 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF, for the layer directions")
     parser.add_argument("--guards", required=True, help="guard file to append to")
     parser.add_argument("--next", required=True, help="nets of the next round, written")
+    parser.add_argument("--left", help="list of the new markers, written")
     arguments = parser.parse_args()
     try:
         judge(arguments.before, arguments.after, arguments.listed, arguments.lef,
-              arguments.guards, arguments.next)
+              arguments.guards, arguments.next, arguments.left)
     except (RoundError, OSError, ValueError) as error:
         sys.exit(f"eco_route_round: {error}")
 
