@@ -215,7 +215,9 @@ routed 1.0 layout.
        ``read_low`` and ``cfg_out_data``, where 0x44 read zero in 1.0, and is
        proved by ``equiv`` against the synthesized 1.1 netlist.
      - Sign-off's ``frozen`` figures (cells removed, moved, nets rerouted) and
-       ``equiv``
+       ``equiv`` (runs/eco-07.rst: ``equiv`` failed on eco-06's fourth
+       attempt, where a scan hop moved a 1.0 hold buffer that also drives
+       logic, and is run again on eco-07's database)
    * - E4
      - high
      - Rebuilding the 1.0 database (about 4.5 h), an incremental route that
@@ -225,7 +227,9 @@ routed 1.0 layout.
        their own when the build folder is lost. Only the changed nets are
        routed, with every other net held as fixed wiring, and each attempt
        gets a wall-clock budget.
-     - The record of each attempt (runs/eco-06.rst)
+     - The record of each attempt (runs/eco-06.rst, attempts 1 to 4;
+       runs/eco-07.rst, the route in rounds of at most 40 minutes a route,
+       three rounds a stage)
    * - E5
      - medium
      - A count tapped from the raw ``pos_ready`` loads the worst setup path of
@@ -238,4 +242,7 @@ routed 1.0 layout.
        new scan hop has a delay cell. Every endpoint that the ECO touches must
        keep 2 ps of hold at FF.
      - The ECO's timing report (sibling arrivals before and after, the ten
-       worst touched endpoints at FF) in runs/eco-06.rst
+       worst touched endpoints at FF) in runs/eco-06.rst and runs/eco-07.rst
+       (every touched endpoint above 2 ps; the block's worst hold -0.11 ps
+       at an untouched endpoint, and setup +0.37 ps, with the flow's
+       extraction)

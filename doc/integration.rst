@@ -293,10 +293,11 @@ In full-07's sign-off (1dbb1a9) it ended in SCAN PASS, nine chains shifted
 for 2,744 cycles.
 
 Release 1.1 puts each of its 33 new flops after a flop of the same leaf
-clock net in that flop's chain. In the third attempt of run eco-06 chains
-3, 4, 5 and 8 grew by 15, 5, 2 and 11 flops to 1,355, 1,345, 1,342 and
-1,210, and ``make scan_shift_eco`` ended in SCAN PASS, nine chains shifted
-for 2,774 cycles.
+clock net in that flop's chain, leaving that flop's QN net only through a
+buffer that feeds scan inputs alone. In run eco-07 chains 3, 4, 5 and 8
+grew by 17, 3, 2 and 11 flops to 1,357, 1,343, 1,342 and 1,210, and
+``make scan_shift_eco`` ended in SCAN PASS, nine chains shifted for 2,778
+cycles (eco-06's third attempt: 1,355, 1,345, 1,342 and 1,210).
 
 Power
 -----

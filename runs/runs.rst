@@ -487,3 +487,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not run
      - 0 router markers; sign-off routing 119 corner-spacing markers, DRC 46 in 139 windows
      - 36,036
+   * - :doc:`eco-07 <eco-07>`
+     - 19acfce to e42267a on full-09's database
+     - ATOM_COUNT ECO: scan hop repaired (equiv passed), 278 cells added, 0 moved, route in three rounds with guards (815 nets), finish; closing make signoff: ECO SIGNOFF FAIL (slack, electrical; power and IR not run; routing and DRC open)
+     - +0.37
+     - 0
+     - -0.11 at FF
+     - not run
+     - 0 router markers; sign-off routing 35 corner-spacing markers, DRC 10 in 139 windows
+     - 36,038

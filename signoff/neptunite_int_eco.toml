@@ -99,6 +99,8 @@ reason = "the core holds its status registers while its request is up, and the r
 # pins and signoff feeds each supply net over them. The specification's
 # 2.5 mW for an SRAM accessed in every cycle is added to the clock-pin energy
 # in its Liberty, so every SRAM draws at least that much.
+# The patched design.json gives each bench run its case file, so the run
+# is named by both.
 [power]
-workload = "test=workload"
+workload = "test=workload,case=workload.txt"
 macro_mw.fakeram7_256x256 = 2.5

@@ -41,12 +41,24 @@ The acceptance reports of full-08 (lane stage timing with scan inputs,
 lane fanout, cells by unit) are in runs/acceptance-full-08.txt.
 
 Release 1.1, which adds the read-only register `ATOM_COUNT` (0x44) by a
-gate-level ECO on the routed 1.0 database, is **not signed off**. Its
-RTL, model, cases and bench are patches in `eco/`, and the bench passes
-on the patched RTL and fails on the 1.0 RTL. The ECO keeps every 1.0 cell
-in place, but the route of its changed nets leaves corner-spacing markers
-against the held 1.0 wires that sign-off's routing and DRC checks fail
-(runs/eco-06.rst). Those two items stand in signoff/pending.
+gate-level ECO on the routed 1.0 database, is **not signed off**, and
+release 1.0 stays the signed-off release. Its RTL, model, cases and bench
+are patches in `eco/`; the bench passes on the patched RTL and fails on
+the 1.0 RTL. The ECO keeps every 1.0 cell in place (cells_moved 0), and
+equivalence, RTL match and gate-level simulation pass on its database.
+Its sign-off run in the closing `make signoff` (e42267a, run eco-07)
+ended in SIGNOFF FAIL: the route of the changed nets, in three rounds with
+guards on held line ends, leaves 35 corner-spacing markers against the
+held 1.0 wires (routing and DRC, open in signoff/pending); a scan-enable
+net that took three new flops misses the slew limit at 24 clock-gate
+pins; the patch reads the `cfg_in_frame` port net without a buffer; hold
+at FF misses by 0.11 ps at 1.0's worst endpoint; and the power and IR
+checks did not run for a wrongly named workload, corrected after the run
+(runs/eco-07.rst).
+
+![ECO cells](runs/eco-07.png)
+
+Release 1.1's database (run eco-07, e42267a) with its 278 ECO cells in red.
 
 ## Release 1.0
 
@@ -99,26 +111,29 @@ test.
 ### Release 1.0 and release 1.1 side by side
 
 Release 1.0's figures are those of the table above (run full-08, and
-full-09 for the rebuilt database). Release 1.1's come from run eco-06's
-third attempt, the only one taken through the finish stage, and from the
-bench runs on the patched sources.
+full-09 for the rebuilt database). Release 1.1's come from run eco-07: the
+closing `make signoff` at e42267a on the ECO database of that run, and the
+ECO's own timing report (flow's extraction).
 
 | Item | Release 1.0 | Release 1.1 (ECO) | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not run in full; trial of seven checks failed on routing and DRC | 1.0: 482d546, full-08; 1.1: eco-06 attempt 3 |
-| Setup at SS | +3.04 ps | +1.93 ps (flow's extraction) | full-09; eco-06 attempt 3 |
-| Hold at FF | 0.00 ps (sign-off +0.001 ps) | -12.97 ps at beat_count[0]/D; delay cells added in attempt 4, not yet timed | full-09; eco-06 attempt 3 |
-| cells_added / removed / resized / moved | not applicable | 256 / 0 / 0 / 0 (estimate of the patch 278 with the hold delay cells, goal at most 556 added and 0 moved) | eco-06 attempt 3, sign-off `frozen` |
-| nets_rerouted | not applicable | 885 | eco-06 attempt 3, sign-off `frozen` |
-| Router markers at its end | 0 | 0 on the 912 routed nets; 171 new markers of the router's checker against the held wires | full-09; eco-06 attempt 3 |
-| Sign-off routing | passed | failed: corner spacing 32 on M2, 87 on M3 | full-08; eco-06 attempt 3 |
-| Sign-off DRC | passed | failed: M2.S.6 12, M3.S.6 34 in 139 of 693 windows | full-08; eco-06 attempt 3 |
-| Sign-off LVS, placement, grid, frozen | passed (frozen not applicable) | passed | full-08; eco-06 attempt 3 |
-| Bench | 9 runs passed | 9 runs passed, `ATOM_COUNT` read in every step; all 9 fail on the 1.0 RTL | full-08; `signoff run signoff/neptunite_int_eco.toml --only design,bench` at f97aeae |
-| Coverage, lines and branches | 99.9% and 99.3% | 99.9% (690 of 691) and 99.4% (307 of 309) | 1.0: full-08; 1.1: CI trial at 9b78b5e |
-| Mutants caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; no drawn mutant lies in the `ATOM_COUNT` logic, and two hand-made ones that skip its reset cannot be seen at the ports (the partial state clears and retakes the count through every legal core reset) | 1.0: full-08; 1.1: CI trial at 9b78b5e |
-| Gap from `energy_sum` to the first force beat | 97 cycles | 78 cycles, with the 1.1 cases, which read registers in every step and so move the sum against the transfers | full-08; CI trial at 9b78b5e |
-| Clock arrival of the siblings on the 18 leaves with new flops | as built | 1.9 to 8.9 ps later at SS, 0.8 to 4.7 ps at FF | eco-06 attempt 3 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed power, ir, slack, electrical; open routing, drc | 1.0: 482d546, full-08; 1.1: e42267a, eco-07 |
+| Setup at SS | +3.04 ps (sign-off +3.0) | +0.37 ps by the flow and by sign-off | full-09; eco-07 |
+| Hold at FF | 0.00 ps (sign-off +0.001 ps) | -0.11 ps at lanes[1].u_lane.accept_carry[80]_reg/D, 3 endpoints; every endpoint that the ECO touches above 2 ps (worst claim_record[291]_reg/SI +4.60) | full-09; eco-07 |
+| Slew at 0.32 ns | 0 pins (worst 0.312 ns) | 24 clock-gate SE pins on net11411, worst 0.411 ns at FF | full-08; eco-07 |
+| Port buffers | every port | `cfg_in_frame` meets patch logic unbuffered | full-08; eco-07 |
+| cells_added / removed / resized / moved | not applicable | 278 / 0 / 0 / 0 (goals: at most 556 added, 0 moved; passed) | eco-07, sign-off `frozen` and `goals` |
+| nets_rerouted | not applicable | 804 (sign-off's count); the route stage routed 815 nets, the 800 changed nets and 15 held nets that the router named | eco-07 |
+| Router markers at its end | 0 | 0 in each round | full-09; eco-07 |
+| Sign-off routing | passed | open: corner spacing 11 on M2, 24 on M3 (eco-06 attempt 3: 32 and 87) | full-08; eco-07 |
+| Sign-off DRC | passed | open: M2.S.6 2, M3.S.6 8 in 139 of 693 windows (eco-06 attempt 3: 12 and 34) | full-08; eco-07 |
+| Sign-off equiv, rtl, gatesim | passed | passed (equiv and rtl failed on eco-06 attempt 4, fixed in 19acfce) | full-08; eco-07 |
+| Sign-off LVS, placement, grid, frozen | passed (frozen not applicable) | passed | full-08; eco-07 |
+| Power and IR drop | 83.8 mW, 1.54% on VDD | not run in the closing run (workload misnamed); after the correction, `--only power,ir`: 83.37 mW, 1.55% on VDD, passed | full-08; eco-07 |
+| Bench | 9 runs passed | 9 runs passed, `ATOM_COUNT` read in every step; all 9 fail on the 1.0 RTL | full-08; eco-07 |
+| Coverage, mutants | 99.9% and 99.3%; 30 of 30, 19 of 20 | passed (sign-off `coverage` 3 of 3, `mutants` 2 of 2); no drawn mutant lies in the `ATOM_COUNT` logic | full-08; eco-07 |
+| Clock arrival of the siblings on the 18 leaves with new flops | as built | 2.6 to 8.4 ps later at SS, 0.9 to 4.7 ps at FF | eco-07 |
+| Scan chains | 9 chains, SCAN PASS | chains 3, 4, 5, 8 at 1,357, 1,343, 1,342, 1,210 flops, SCAN PASS | full-08; eco-07 |
 
 Figures before detailed routing rest on estimated parasitics, and every timing
 figure rests on the typical-only SRAM model, so they are estimates.
@@ -130,7 +145,8 @@ make            # synthesis to the hand-off views in build/neptunite_int/
 make -j2 ci     # the checks that CI runs (the test command)
 make signoff    # everything to the views and the ECO, then both sign-off runs and the own checks
 make eco_sources eco_synth   # release 1.1's patched sources in build/eco/src, and their synthesis
-make eco_build  # release 1.1: gate-level patch, route of the changed nets, finish, timing report
+make eco_build  # release 1.1: gate-level patch, route of the changed nets, finish, timing report, views
+make check_eco_route eco_picture   # the ECO route's new markers between nets; the picture with the ECO cells
 ```
 
 Release 1.1 is made without editing the 1.0 sources: `make eco_sources`
@@ -138,7 +154,12 @@ copies them to `build/eco/src` and applies the patches of `eco/` in name
 order, and `signoff/neptunite_int_eco.toml` signs the ECO off with the
 same limits, the 1.0 final database as its frozen start and its own
 goals. The ECO stages (flow/eco.mk) run on the 1.0 final database in
-place, so the 1.0 stages stay up to date by their content stamps.
+place, so the 1.0 stages stay up to date by their content stamps. The
+ECO's route holds every other net as fixed wiring and runs in rounds
+(`ECO_ROUTE_ROUNDS`, 3; `ECO_ROUTE_BUDGET`, 2,400 s a route): each round
+routes again the nets in the whole-die check's new markers between two
+nets, with guards on the held line ends in them, and the last round is
+kept when the rounds run out.
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes, not their dates. `make ROUTE_OVERFLOW=allow`
