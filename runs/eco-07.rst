@@ -214,6 +214,15 @@ the same database, beside the closing run's 1.0 half:
    PASS  ir           2 of 2 items passed: VDD 1.548 % (10.8 mV), VSS 1.278 % (8.95 mV)
    SIGNOFF PARTIAL neptunite_int-eco (--only power,ir)
 
+The 1.0 half of the same run, on 1.0's database, ended in SIGNOFF PASS
+(28 passed), and its 17 recorded figures equal the committed ones. The
+verdict lines of both halves and the own checks are in
+runs/eco-07-signoff.txt. ``make signoff`` as a whole failed: 3 of 11 steps
+(eco_build, signoff_runs, check_eco_route). ``runs/signoff.csv`` holds the
+ECO's 16 figures of the closing run and its power (83.374 mW) from
+``--only power --record`` after the workload's correction; its hold figure
+is the failing -0.000111 ns.
+
 The own checks of the closing run: scan_shift_eco SCAN PASS (chains 3, 4,
 5 and 8 at 1,357, 1,343, 1,342 and 1,210 flops, 2,778 cycles), reset_x_eco
 RESETX PASS, check_targets_eco passed, check_eco_route failed (35 new

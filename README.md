@@ -46,8 +46,9 @@ release 1.0 stays the signed-off release. Its RTL, model, cases and bench
 are patches in `eco/`; the bench passes on the patched RTL and fails on
 the 1.0 RTL. The ECO keeps every 1.0 cell in place (cells_moved 0), and
 equivalence, RTL match and gate-level simulation pass on its database.
-Its sign-off run in the closing `make signoff` (e42267a, run eco-07)
-ended in SIGNOFF FAIL: the route of the changed nets, in three rounds with
+In the closing `make signoff` at e42267a (run eco-07, on this session's
+build folder, 1.0 stages up to date by their content stamps) the 1.0
+configuration ended in SIGNOFF PASS again, and the ECO's in SIGNOFF FAIL: the route of the changed nets, in three rounds with
 guards on held line ends, leaves 35 corner-spacing markers against the
 held 1.0 wires (routing and DRC, open in signoff/pending); a scan-enable
 net that took three new flops misses the slew limit at 24 clock-gate
