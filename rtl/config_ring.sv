@@ -20,6 +20,7 @@ module config_ring (
   output logic         snap_thermo_enable,
   output logic [255:0] snap_coef,
   output logic [191:0] snap_mass,
+  output logic         status_hold,
   input  logic         status_loaded,
   input  logic         status_drop,
   input  logic         status_running,
@@ -416,5 +417,16 @@ module config_ring (
   end
 
   assign xfer_busy = (core_phase != IDLE);
+
+  // STATUS HOLD
+  // The ring can copy the status at any cfg_clk edge from the rise of a request until the core sees the
+  // acknowledge, or until it sees the echo of its own reset when a core reset drops the request. The hold-off
+  // covers the second case, since it stays up from the reset until after the echo.
+  assign status_hold = request | core_holdoff;
+
+  status_stable: assert property (@(posedge clk) (request || (core_holdoff && !core_down_echo)) |=>
+                                  $stable({status_loaded, status_drop, status_running,
+                                           status_drop_count, status_step, status_scale}))
+    else $error("status inputs changed while the ring could copy them");
 
 endmodule

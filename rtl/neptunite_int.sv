@@ -136,6 +136,7 @@ module neptunite_int #(
   logic                            snap_thermo_enable;
   logic [255:0]                    snap_coef;
   logic [191:0]                    snap_mass;
+  logic                            status_hold;
   logic                            status_loaded;
   logic                            status_drop;
   logic                            status_running;
@@ -404,6 +405,7 @@ module neptunite_int #(
     .snap_thermo_enable (snap_thermo_enable),
     .snap_coef          (snap_coef),
     .snap_mass          (snap_mass),
+    .status_hold        (status_hold),
     .status_loaded      (status_loaded),
     .status_drop        (status_drop),
     .status_running     (status_running),
@@ -448,6 +450,7 @@ module neptunite_int #(
     .snap_thermo_enable (snap_thermo_enable),
     .snap_coef          (snap_coef),
     .snap_mass          (snap_mass),
+    .status_hold        (status_hold),
     .status_loaded      (status_loaded),
     .status_drop        (status_drop),
     .status_running     (status_running),

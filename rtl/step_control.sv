@@ -50,6 +50,7 @@ module step_control #(
   input  logic             snap_thermo_enable,
   input  logic [255:0]     snap_coef,
   input  logic [191:0]     snap_mass,
+  input  logic             status_hold,
   output logic             status_loaded,
   output logic             status_drop,
   output logic             status_running,
@@ -257,11 +258,18 @@ module step_control #(
   end
 
   // STATUS
-  assign status_loaded = loaded;
-  assign status_drop = drop_sticky_snapshot;
-  assign status_running = run;
-  assign status_drop_count = drop_count_snapshot;
-  assign status_step = step;
-  assign status_scale = scale_q;
+  // The ring can copy these at any cfg_clk edge from the rise of a request until it has answered it or has seen the
+  // core go down. They therefore have no reset and hold while status_hold is up, so a core reset that lands in a
+  // transfer leaves the values from before it for the ring to copy.
+  always_ff @(posedge clk) begin
+    if (!status_hold) begin
+      status_loaded <= loaded;
+      status_drop <= drop_sticky_snapshot;
+      status_running <= run;
+      status_drop_count <= drop_count_snapshot;
+      status_step <= step;
+      status_scale <= scale_q;
+    end
+  end
 
 endmodule
