@@ -68,7 +68,8 @@
       "+test=full_cell",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

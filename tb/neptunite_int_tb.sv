@@ -21,6 +21,12 @@ module neptunite_int_tb;
   localparam int RING_RELEASE_EDGES = 4;    // cfg_clk edges after cfg_rst_n rises that still see the ring in reset
   localparam int RING_RESET_EDGES = 11;     // cfg_clk edges of a usual ring reset pulse
   localparam int RING_RESET_MIN_EDGES = 4;  // shortest ring reset that the interface allows
+  localparam int STATUS_TRIES = 72;         // core resets of status_reset
+  localparam real STATUS_SWEEP_STEP = 0.85; // ns between the rst_n falls of consecutive tries
+  localparam int STATUS_STEPS = 2;          // steps before each core reset
+  localparam int STATUS_REFERENCE_EDGES = 64; // cfg_clk edges from the partial to the edge that the sweep starts at
+  localparam logic [15:0] STATUS_S_INIT = 16'h5a3c;
+  localparam logic [63:0] STATUS_OTHERS = 64'h0000_0040_0000_0000;
 
   // CLOCKS
 
@@ -1764,6 +1770,94 @@ module neptunite_int_tb;
     check_credits_settled("end of the case");
   endtask
 
+  // STATUS ACROSS CORE RESETS
+
+  task automatic read_status_registers(logic [15:0] expected[5], logic [15:0] status_mask, string label);
+    for (int r = 0; r < 5; r++)
+      ring_batch.push_back(given_read(7'h40 + 7'(r), expected[r], (r == 0) ? status_mask : 16'hffff));
+    ring_run_batch(label);
+  endtask
+
+  // The load's transfer reports a running core in step 0 with no drop status and a scale of 0
+  task automatic check_load_status(realtime since, string label);
+    logic [15:0] expected[5];
+    while (partials_seen < 1 || $realtime < partial_time + SETTLE_TIME || $realtime < since + SETTLE_TIME)
+      @(negedge clk);
+    expected = '{{12'h000, 1'b1, 1'b0, 1'b0, shadow_flag}, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    read_status_registers(expected, 16'h000d, label);
+  endtask
+
+  task automatic run_status_steps();
+    for (int s = 1; s <= STATUS_STEPS; s++) begin
+      send_sum(last_partial + STATUS_OTHERS, 1'b1);
+      while (partials_seen <= s) @(negedge clk);
+    end
+  endtask
+
+  // The ring copies the status on the cfg_clk edge after the one on which its synchronizer shows the request, and
+  // in a transfer window the copies repeat every six cfg_clk periods. The bench cannot see those edges, so each try
+  // places the rst_n fall at its own offset from a cfg_clk edge a fixed count after the partial, and the offsets of
+  // all tries span more than one transfer.
+  task automatic reset_in_transfer_window(int index, real offset);
+    logic [15:0] expected[5];
+    logic [15:0] earlier[5];
+    realtime reference;
+    string where = $sformatf("try %0d, rst_n falling %0.2f ns after the reference edge", index, offset);
+
+    run_status_steps();
+    @(posedge cfg_clk);
+    reference = $realtime + STATUS_REFERENCE_EDGES * CFG_PERIOD;
+
+    // Copy before the reset
+    while ($realtime < partial_time + SETTLE_TIME) @(negedge clk);
+    expected = '{{12'h000, 1'b1, 1'b0, 1'b1, shadow_flag}, 16'h0000, 16'(STATUS_STEPS), STATUS_S_INIT, 16'h0000};
+    read_status_registers(expected, 16'hffff, {where, ": status copy before the core reset"});
+    for (int r = 0; r < 5; r++) earlier[r] = (r < ring_returns.size()) ? ring_returns[r][15:0] : expected[r];
+
+    // Core reset alone
+    if ($realtime > reference) fail($sformatf("%s: reads before the core reset ended after the reference edge", where));
+    else #(reference + offset - $realtime);
+    rst_n = 1'b0;
+    junk_mode = 1'b1;
+    core_resets++;
+    $display("core reset %0d asserted at cycle %0d in step %0d, %0.2f ns after a cfg_clk edge",
+             index, cycle, current_step, offset);
+
+    // Reads wait four cfg_clk edges, so that they follow the last edge on which the ring could copy the dropped request
+    repeat (4) @(posedge cfg_clk);
+    read_status_registers(earlier, 16'hffff, {where, ": status copy in the core reset"});
+
+    @(posedge clk);
+    #(period * 0.6);
+    rst_n = 1'b1;
+    junk_mode = 1'b0;
+    while (!run_active) @(negedge clk);
+    check_load_status(0.0, {where, ": status in the load after the core reset"});
+  endtask
+
+  task automatic run_status_reset();
+    realtime config_time;
+    logic [15:0] expected[5];
+
+    ring_batch.push_back(write_packet(7'h01, STATUS_S_INIT));
+    ring_batch.push_back(write_packet(7'h07, 16'h0000));
+    ring_batch.push_back(write_packet(7'h08, 16'h0001));
+    ring_run_batch("configuration writes of the empty box");
+    config_time = $realtime;
+    check_load_status(config_time, "status in the load after power-up");
+
+    for (int t = 0; t < STATUS_TRIES; t++) reset_in_transfer_window(t, t * STATUS_SWEEP_STEP);
+    if (core_resets != STATUS_TRIES) fail($sformatf("%0d of %0d core resets applied", core_resets, STATUS_TRIES));
+
+    // Steps after the last reset
+    run_status_steps();
+    while ($realtime < partial_time + SETTLE_TIME) @(negedge clk);
+    expected = '{{12'h000, 1'b1, 1'b0, 1'b1, shadow_flag}, 16'h0000, 16'(STATUS_STEPS), STATUS_S_INIT, 16'h0000};
+    read_status_registers(expected, 16'hffff, "status copy after the last core reset");
+    $display("status copy read across %0d core resets, rst_n falling 0.00 to %0.2f ns after a cfg_clk edge",
+             core_resets, (STATUS_TRIES - 1) * STATUS_SWEEP_STEP);
+  endtask
+
   task automatic print_figures();
     longint gap;
     longint boundary_max = 0;
@@ -1794,13 +1888,14 @@ module neptunite_int_tb;
     for (int ch = 0; ch < CHANNELS; ch++) ready_hold[ch] = 1'b0;
 
     case (test_name)
-      "workload", "backpressure", "migration", "thermostat", "ring", "full_cell", "core_reset", "ring_reset", "boundary": ;
+      "workload", "backpressure", "migration", "thermostat", "ring", "full_cell", "core_reset", "ring_reset", "boundary",
+      "status_reset": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         $finish;
       end
     endcase
-    read_case();
+    if (test_name != "status_reset") read_case();
     random_mode = test_name == "backpressure";
     early_arrivals = test_name != "workload";
     credit_limit = (test_name == "workload") ? OUT_CREDIT_LIMIT : 4;
@@ -1810,8 +1905,11 @@ module neptunite_int_tb;
     for (int s = step_count; s >= 2; s--)
       if (arrival_count(s) > 0) boundary_step = s;
     for (int stage = 0; stage < 3; stage++) ring_stage_step[stage] = (stage + 1 < step_count) ? stage + 1 : step_count;
-    $display("test %s, case %s: %0d steps, %0d atoms loaded, seed %0d", test_name, case_path, step_count,
-             arrival_count(0), seed);
+    if (test_name == "status_reset")
+      $display("test %s, empty box: %0d core resets in transfer windows, seed %0d", test_name, STATUS_TRIES, seed);
+    else
+      $display("test %s, case %s: %0d steps, %0d atoms loaded, seed %0d", test_name, case_path, step_count,
+               arrival_count(0), seed);
 
     // Both resets at power-up, with both clocks running
     rst_n = 1'b0;
@@ -1832,6 +1930,8 @@ module neptunite_int_tb;
       run_case(1'b1, 3);
       run_case(1'b1, -1);
       if (core_resets != 4) fail($sformatf("%0d of 4 core resets applied", core_resets));
+    end else if (test_name == "status_reset") begin
+      run_status_reset();
     end else begin
       run_case(1'b0, -1);
     end
