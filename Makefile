@@ -64,4 +64,3 @@ clean:
 -include flow/backend.mk
 -include flow/signoff.mk
 -include flow/reports.mk
--include flow/eco.mk

@@ -91,7 +91,7 @@ reason = "the ring loads the snapshot on the edge that raises the acknowledge an
 [[crossing]]
 scheme = "qualified"
 from = ["status_*", "step_parity_reg", "lanes[0].u_lane.run_reg", "status_atom_count*"]
-reason = "the core holds its status registers while its request is up, and the ring copies them on the snapshot edge that the synchronized request enables. The running flag can fall at a core reset, but it is a single bit"
+reason = "the core's status registers load only while neither its request nor its reset hold-off is up, so they hold from the rise of a request until the core sees the acknowledge, or the echo of a core reset that dropped the request. The ring copies them on the snapshot edge that the synchronized request enables and the synchronized hold-off blocks"
 
 # POWER
 

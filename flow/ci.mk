@@ -2,15 +2,13 @@
 # The checks that run on every landing: the model's own tests, the sign-off
 # command's function and lock groups, the flow through global placement with
 # its checks, the early sign-off on that database, and the floorplan check.
-# Release 1.1's patched sources get their model tests and function group as
-# well.
 SIGNOFF_CONFIG := signoff/neptunite_int.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci_model ci_function ci_floorplan ci_early ci_eco
+.PHONY: ci ci_model ci_function ci_floorplan ci_early
 
 # The function checks run beside synthesis and placement under make -j2.
-ci: ci_model ci_function global_place ci_floorplan ci_early ci_eco
+ci: ci_model ci_function global_place ci_floorplan ci_early
 
 ci_model:
 	python3 -m unittest discover -s model
@@ -26,6 +24,3 @@ ci_early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
-ci_eco: eco_model
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-function

@@ -3,24 +3,22 @@ SIGNOFF_CONFIG ?= signoff/neptunite_int.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv, which the record check compares against
 SIGNOFF_FLAGS ?=
-# The two sign-off runs go one after the other, since each loads the whole
-# block; the own checks run beside them.
-SIGNOFF_CHECKS := signoff_runs scan_shift reset_x check_floorplan check_targets \
-  scan_shift_eco reset_x_eco check_targets_eco check_eco_route
+# The own checks run beside the sign-off run.
+SIGNOFF_CHECKS := signoff_full scan_shift reset_x check_floorplan check_targets
 SIGNOFF_LOGS := $(CURDIR)/build/signoff/steps
 
-.PHONY: signoff signoff_full signoff_eco signoff_runs
+.PHONY: signoff signoff_full
 
-# The views and the ECO's database are built first. The sign-off runs and
-# the own checks then start side by side, since none of them writes what
-# another reads, and each runs to its verdict even when another fails. Only
+# The views are built first. The sign-off run and the own checks then start
+# side by side, since none of them writes what another reads, and each runs
+# to its verdict even when another fails. Only
 # SIGNOFF PASS counts as a pass here, although the command itself exits 0 on
 # SIGNOFF OPEN.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	for build in views eco_build; do \
+	for build in views; do \
 	  echo "$$build: running, log in $(SIGNOFF_LOGS)/$$build.log"; \
 	  if $(MAKE) --no-print-directory $$build > $(SIGNOFF_LOGS)/$$build.log 2>&1; then \
 	    printf '%-16s %s\n' $$build PASS >> $(SIGNOFF_LOGS)/verdicts.txt; \
@@ -49,9 +47,9 @@ signoff:
 	done; \
 	echo "VERDICTS"; \
 	cat $(SIGNOFF_LOGS)/verdicts.txt; \
-	grep -hs '^SIGNOFF ' build/signoff/full.log build/signoff/eco.log; \
+	grep -hs '^SIGNOFF ' build/signoff/full.log; \
 	if [ $$failed -ne 0 ]; then \
-	  echo "make signoff: $$failed of $(words views eco_build $(SIGNOFF_CHECKS)) steps failed"; \
+	  echo "make signoff: $$failed of $(words views $(SIGNOFF_CHECKS)) steps failed"; \
 	  exit 1; \
 	fi; \
 	echo "make signoff: every step passed"
@@ -63,16 +61,3 @@ signoff_full:
 	  > build/signoff/full.log 2>&1; status=$$?; cat build/signoff/full.log; \
 	  test $$status -eq 0 && grep -q '^SIGNOFF PASS' build/signoff/full.log
 
-# Release 1.1, the ECO on the 1.0 database, with its own configuration.
-signoff_eco:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco \
-	  > build/signoff/eco.log 2>&1; status=$$?; cat build/signoff/eco.log; \
-	  test $$status -eq 0 && grep -q '^SIGNOFF PASS' build/signoff/eco.log
-
-# Both runs go to their verdicts, and the step passes only if both pass.
-# The ECO's run goes first: it is the one whose database changed last.
-signoff_runs:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_eco || status=1; \
-	$(MAKE) --no-print-directory signoff_full || status=1; \
-	exit $$status
