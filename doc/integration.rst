@@ -109,17 +109,16 @@ of hold uncertainty and a 5% derate each way (10% on the SRAM). Each input
 is driven by a ``BUFx4_ASAP7_75t_L`` and each output sees 10 fF.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 
-Hold is signed off under those transitions. Every input, ``clk`` and
-``cfg_clk`` included, switches with the slew that a ``BUFx4_ASAP7_75t_L``
-gives into the pin's load, and the clocks reach the registers through the
-tree from there. The hand-off views are written from the same constraints
-with ``set_driving_cell`` removed, because ``write_timing_model`` counts a
-clock port's driving cell into every arc. Their sessions therefore see
-ideal transitions at the ports, and on full-08's database they printed hold
-of -2.7, -1.9 and -3.8 ps at SS, TT and FF. Those figures are not the
-block's hold, and the difference was not traced further. A top level that
-drives a clock or an input with a slower edge than a ``BUFx4_ASAP7_75t_L``
-should time the block from the netlist and SPEF with its own transitions.
+Hold is signed off under those transitions. Every input, ``clk`` and ``cfg_clk``
+included, switches with the slew that a ``BUFx4_ASAP7_75t_L`` gives into the
+pin's load, and the clocks reach the registers through the tree from there. The
+hand-off views are written from the same constraints with ``set_driving_cell``
+removed, because ``write_timing_model`` counts a clock port's driving cell into
+every arc. Their sessions therefore see ideal transitions at the ports, and on
+full-08's database they printed hold of -2.7, -1.9 and -3.8 ps at SS, TT and FF.
+Hold is therefore met only under these transitions. A top level that drives a
+clock or an input with any other edge, and a faster one in particular, must time
+the block from the netlist and SPEF with its own transitions.
 
 A budget is the delay allowed outside the block, counted from the mean clock
 arrival at the block's registers, so the insertion delay cancels. Every port

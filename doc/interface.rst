@@ -330,10 +330,10 @@ engine receives that step's ``energy_sum``. Beats of the next step then always
 queue behind the beats of the current step, and holding the head cannot block a
 current beat.
 
-While ``pos_ready`` of the arrival channel is low, the queue does not drain and
-no credits are returned. The engine samples ``pos_ready`` through a register, so
-an arrival granted in the cycle in which it falls still completes and returns
-its credit up to two cycles later.
+While ``pos_ready`` of the arrival channel is low, the queue does not drain, so
+no credit is returned beyond the four after link-up. The engine samples
+``pos_ready`` through a register, so an arrival granted in the cycle in which it
+falls still completes and returns its credit up to two cycles later.
 
 Step sequence
 -------------
@@ -347,8 +347,9 @@ buffer B is next, and both are empty.
    has been loaded.
 2. ``energy_sum`` ends the step. The engine waits until the configuration
    transfer in flight has loaded the working copy (or found the shadow invalid),
-   stores every queued arrival of the step, sends the
-   step-end beat, swaps the buffers and clears the occupancy counters of the
+   stores every queued arrival of the step, places the step-end beat in the
+   arrival channel's port register, swaps the buffers without waiting for that
+   beat to be taken and clears the occupancy counters of the
    buffer that becomes next. The step number advances.
 3. The thermostat then computes the step's scale from ``energy_sum`` with the
    working copy's ``K0``, ``c``, ``S_INIT`` and enable, in at most 100 cycles.
@@ -356,8 +357,9 @@ buffer B is next, and both are empty.
    partial of the load is zero, so step 1 runs at ``S_INIT``.
 4. The lanes integrate the current buffer into the next. Arrivals of the step
    are stored as they come.
-5. When both lanes have integrated every atom of the current buffer and the last
-   emigrant has left ``mig_out_``, the engine sends the step's partial on
+5. When both lanes have integrated every atom of the current buffer, their
+   position beats have all been taken and the last emigrant has left
+   ``mig_out_``, the engine sends the step's partial on
    ``energy_partial``. From this point until the next ``energy_sum`` it runs
    configuration transfers back to back, and then continues at 2.
 
@@ -372,7 +374,8 @@ The ring is an 8-bit daisy chain on ``cfg_clk``. Each engine registers the
 incoming byte and frame marker and forwards them one cycle later. A packet is
 four bytes with ``cfg_in_frame`` high on each. Back-to-back packets keep the
 marker high, and the byte position restarts every four bytes. A packet cut
-short by a low marker is forwarded as it is and has no effect.
+short by a low marker writes nothing. Its bytes are forwarded with the usual
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +409,8 @@ for a read replaces bytes 2 and 3 with the register's value. Packets with the
 done bit set are forwarded unchanged. An engine in ring reset forwards
 nothing (``cfg_out_frame`` and ``cfg_out_data`` low) and takes no write. After
 ``cfg_rst_n`` rises the ring takes bytes from the fifth rising edge of
-``cfg_clk``, and a frame marker that is already high then is ignored until it
-falls.
+``cfg_clk``. A frame marker that was already high on the fourth edge is ignored,
+and not forwarded, until it falls.
 
 Registers
 ---------
@@ -459,8 +462,9 @@ taken at ring speed.
      - ``CLEAR``
      - rw
      - 0
-     - writing bit 0 as 1 asks to clear the drop status at the next transfer;
-       reads return the pending request in bit 0
+     - writing bit 0 as 1 asks to clear the drop status at the next transfer,
+       and writing it as 0 has no effect. Reads return the pending request in
+       bit 0
    * - 0x10 + t
      - ``COEF[t]``
      - rw
@@ -491,7 +495,7 @@ taken at ring speed.
      - ``SCALE``
      - ro
      - 0
-     - scale in use for the current step
+     - scale of the step whose partial was sent last
    * - 0x44
      - ``ATOM_COUNT``
      - ro
@@ -504,7 +508,13 @@ commits it. A ring reset clears the shadow and the flag.
 
 Bits 1 to 3 of ``STATUS`` and registers 0x41 to 0x44 are a ring-side copy that
 each configuration transfer refreshes. Between transfers they keep their last
-value.
+value. Transfers run only after a partial, so ``STEP``, ``SCALE`` and
+``ATOM_COUNT`` describe the last step whose partial was sent, and a read during
+step N returns step N-1. ``SCALE`` reads 0 in the load. In the load bit 1 reads
+0 from the first transfer on, because the transfer that loads the working copy
+captures the status before it loads it, and no other transfer follows in the
+load. While the core is in reset no transfer starts, and the copy keeps the
+values of the last transfer, so bit 3 can read 1.
 
 ``ATOM_COUNT`` is the number of lane position beats of a step, 0 to 1,024. This
 equals the step's accepted force beats, one for every atom of its current
@@ -530,8 +540,8 @@ refreshes the status. A pending clear request travels with every transfer and is
 cleared on the ring side once acknowledged.
 
 Because the working copy is loaded only between the drain of the lanes and the
-next ``energy_sum``, every step uses one set of values, for the thermostat at its
-start and for the lanes throughout.
+end of the transfer in flight at the next ``energy_sum``, every step uses one
+set of values, for the thermostat at its start and for the lanes throughout.
 
 Where requests meet
 -------------------
@@ -555,9 +565,9 @@ Where requests meet
      - Dropped: no write, ``pos_dropped`` on its beat, ``DROP_COUNT`` plus one and
        the drop sticky bit set. Its energy still counts.
    * - Emigrants on both lanes in one cycle
-     - One is granted by a round-robin pointer over the lanes that moves past
-       the winner. A grant also needs a credit. A lane that loses or finds no
-       credit stalls.
+     - One is granted by a round-robin pointer over the lanes that starts at
+       lane 0 and moves past the winner. A grant also needs a credit. A lane
+       that loses or finds no credit stalls.
    * - ``mig_out_credit`` in the cycle an emigrant waits
      - The credit counts from the next cycle.
    * - Ring writes during a step
@@ -581,7 +591,8 @@ reset asserts, ``force_ready``, ``pos_valid``, ``mig_in_credit``,
 from that edge the inputs of those handshakes are ignored. The core logic
 resets on the following edge. ``rst_n`` must stay low for at least 4 cycles of a
 running ``clk``. The ring domain does the same with ``cfg_rst_n`` and
-``cfg_clk``.
+``cfg_clk``. Its outputs are registered, so the ring forwards the byte that it
+takes on the third edge and is idle from the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +614,8 @@ running ``clk``. The ring domain does the same with ``cfg_rst_n`` and
    * - Transfer in flight
      - A side ignores the handshake while its peer is in reset, and both sides
        reset to idle, so a reset of either side alone neither repeats nor invents
-       a transfer.
+       a transfer. After a core reset interrupts a transfer, the status copy
+       holds the status from before the reset.
 
 Scan
 ----

@@ -371,24 +371,33 @@ status and raises the acknowledge. The core sees the acknowledge through a
 second synchronizer, loads the working copy from the hold register if the flag
 was set, and drops the request. Both lines then return to idle.
 
-The hold register is stable from the snapshot until the next request, and its
-bus crosses without synchronizers. Its paths into the core are bounded by one
-``clk`` period, and the status paths into the ring by one ``cfg_clk`` period.
-Both have settled before the qualifying control is seen. The core holds its
-status stable from the start of a transfer until its data is loaded.
+The hold register is stable from the snapshot until the next request. The core
+drives its status through registers that load only while neither its request
+nor its reset hold-off is up. They are therefore stable from the rise of a
+request until the core has seen the acknowledge, and, when a core reset drops
+the request, until the ring's echo of that reset has come back. The ring can
+copy them at any ``cfg_clk`` edge at which it sees the request, and a core reset
+that interrupts a transfer leaves the copy with the whole status from before
+the reset. Both buses cross without synchronizers, their paths are bounded by
+one ``clk`` period, and each has settled before the qualifying control is
+seen.
 
 Each crossing of the request or the acknowledge takes two to three periods of
 the receiving clock. One transfer takes about 45 to 65 ns, or 48 to 70 ``clk``
 cycles. This is an estimate until the RTL measures it.
 
-Transfers run back to back from the lanes' drain until ``energy_sum``, and during
-the load until the working copy is loaded. At ``energy_sum`` no new transfer
-starts, and the one in flight completes before the thermostat and the prefetch
-of the next step start. Every step thus uses one set of values, for the
-thermostat at its start and for the lanes throughout. The wait for a transfer in
-flight adds up to one transfer to the boundary gap, on top of the thermostat and
-the arrival drain. No target bounds this gap, and the workload run reports it as
-``boundary_cycles``.
+Transfers run back to back from the lanes' drain until ``energy_sum``, and
+during the load until the working copy is loaded. No transfer starts after the
+cycle in which ``energy_sum`` is taken, and the one in flight completes before
+the thermostat and the prefetch of the next step start. Its snapshot can come up
+to three ``cfg_clk`` periods and two ``clk`` cycles after ``energy_sum``, and a
+set committed before the snapshot applies to the next step. A transfer starts
+only once the previous one has returned to idle, up to three ``cfg_clk`` periods
+and three ``clk`` cycles after its done, so a shorter window holds no transfer.
+Every step thus uses one set of values, for the thermostat at its start and for
+the lanes throughout. The wait for a transfer in flight adds up to one transfer
+to the boundary gap, on top of the thermostat and the arrival drain. No target
+bounds this gap, and the workload run reports it as ``boundary_cycles``.
 
 Status reads are answered from a ring-side copy that each transfer refreshes.
 Besides ``STATUS``, ``DROP_COUNT``, ``STEP`` and ``SCALE`` the copy holds

@@ -42,9 +42,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
 
 # CROSSINGS
-# Registers go by their names in the netlist. Synthesis merges the core's run
-# flag with lane 0's copy (lanes[0].u_lane.run_reg) and bit 0 of the step
-# count with step_parity_reg.
+# Registers go by their names in the netlist.
 
 [[crossing]]
 scheme = "reset"
@@ -68,8 +66,8 @@ reason = "the ring loads the snapshot on the edge that raises the acknowledge an
 
 [[crossing]]
 scheme = "qualified"
-from = ["status_*", "step_parity_reg", "lanes[0].u_lane.run_reg"]
-reason = "the core holds its status registers while its request is up, and the ring copies them on the snapshot edge that the synchronized request enables. The running flag can fall at a core reset, but it is a single bit"
+from = ["status_*"]
+reason = "the core's status registers load only while neither its request nor its reset hold-off is up, so they hold from the rise of a request until the core sees the acknowledge, or the echo of a core reset that dropped the request. The ring copies them on the snapshot edge that the synchronized request enables and the synchronized hold-off blocks"
 
 # POWER
 
