@@ -86,7 +86,7 @@ test.
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D); TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` |
