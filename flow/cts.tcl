@@ -526,82 +526,8 @@ foreach entry $sram_buffers {
 }
 detailed_placement
 
-# PORT REGISTER TRIM
-# The balance aims at the SS mean and moves whole leaves, and the delay cells
-# scale otherwise than the buffers between corners, so single port registers
-# can still lie over 30 ps from the mean at one corner. Each port register
-# more than 20 ps from the mean at either corner moves to the net of its own
-# branch within 80 um that brings it nearest the mean at both. Only nets of
-# a buffer take it: in the first tree of full-03 the trim also loaded the
-# outputs of clock gates and delay cells, whose weak drivers then slowed
-# whole subtrees, and the worst port register went from 36 to 84 ps off the
-# mean in one round. With leaf nets alone, three rounds stayed at 32 ps,
-# because the late port registers at the edges have no earlier leaf nearby.
-# A register drives no clock, so no loop can form, and a gated register
-# stays behind its own gate.
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  foreach corner {ss ff} {
-    set mean($corner) [expr {[mean_of [lmap {pin corners} $latencies {dict get $corners $corner}]] * 1e12}]
-  }
-  set domains {}
-  set branch_nets {}
-  foreach entry [clock_tree_nets] {
-    lassign $entry net domain
-    dict set domains $net $domain
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match sram_clock_* [$net getName]] ||
-        ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$driver getAvgXY] found x y
-    dict lappend branch_nets $domain [list $net [net_arrival $net ss] [net_arrival $net ff] $x $y]
-  }
-
-  set moves {}
-  set worst 0.0
-  dict for {pin corners} $latencies {
-    if {![dict exists $port_pins [get_full_name $pin]]} continue
-    set arrival_ss [expr {[dict get $corners ss] * 1e12}]
-    set arrival_ff [expr {[dict get $corners ff] * 1e12}]
-    set error [expr {max(abs($arrival_ss - $mean(ss)), abs($arrival_ff - $mean(ff)))}]
-    set worst [expr {max($worst, $error)}]
-    if {$error <= 20.0} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {![dict exists $domains $net] || ![dict exists $branch_nets [dict get $domains $net]]} continue
-    # The register's own wire is taken to stay as it is.
-    set wire_ss [expr {$arrival_ss - [net_arrival $net ss]}]
-    set wire_ff [expr {$arrival_ff - [net_arrival $net ff]}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_score [expr {$error - 1.0}]
-    foreach entry [dict get $branch_nets [dict get $domains $net]] {
-      lassign $entry candidate net_ss net_ff net_x net_y
-      if {$candidate eq $net} continue
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-      if {$distance > 80.0} continue
-      set score [expr {max(abs($net_ss + $wire_ss - $mean(ss)), abs($net_ff + $wire_ff - $mean(ff))) + 0.2 * $distance}]
-      if {$score < $best_score} {
-        set best $candidate
-        set best_score $score
-      }
-    }
-    if {$best ne ""} {
-      lappend moves [list $iterm $best]
-    }
-  }
-  foreach move $moves {
-    lassign $move iterm net
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts [format "port register trim %d: port registers up to %.1f ps from the mean at SS or FF, %d moved" \
-    $round $worst [llength $moves]]
-  if {![llength $moves]} break
-}
-
 # REGISTERS ON UPPER TREE NETS
-# The balance and the trim move registers onto any net of their branch, and
+# The balance moves registers onto any net of their branch, and
 # in full-02 they had put 56 and 54 port registers of the migration-in port
 # beside the leaf buffers on two upper nets of its gated branch. Those pins
 # had 69 ps of slew at TT. Registers on a net that also drives buffers, more
@@ -653,6 +579,130 @@ foreach entry [clock_tree_nets] {
 }
 puts "driver copies for registers on loaded tree nets: $copy_index"
 detailed_placement
+
+# PORT REGISTER TRIM
+# The balance aims at the SS mean and moves whole leaves, and the delay cells
+# scale otherwise than the buffers between corners, so single port registers
+# can still lie over 30 ps from the mean at one corner. Each port register
+# more than 20 ps from the mean at either corner moves to the net of its own
+# branch within 80 um that brings it nearest the mean at both. Only nets of
+# a buffer take it: in the first tree of full-03 the trim also loaded the
+# outputs of clock gates and delay cells, whose weak drivers then slowed
+# whole subtrees, and the worst port register went from 36 to 84 ps off the
+# mean in one round. With leaf nets alone, three rounds stayed at 32 ps,
+# because the late port registers at the edges have no earlier leaf nearby.
+# A register drives no clock, so no loop can form, and a gated register
+# stays behind its own gate.
+#
+# A net takes no more registers than the driver copies above allow, 8 on a
+# net that also drives other cells and 24 on a leaf. In the first tree of
+# full-10 the trim went from 30.9 ps in its third round to 51.1 and 56.2 in
+# the next two, and its moves loaded one leaf of lane 1's accept stage so
+# far that the copies, which then came after the trim, split it into four
+# nets up to 60 ps after the mean at FF. The trim therefore also measures after its
+# last round, and when a round leaves the worst register further from the
+# mean than the best round did, it undoes every move since that round and
+# stops.
+set best_worst 1e9
+set best_round 0
+set since_best {}
+for {set round 1} {$round <= 7} {incr round} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner {ss ff} {
+    set mean($corner) [expr {[mean_of [lmap {pin corners} $latencies {dict get $corners $corner}]] * 1e12}]
+  }
+  set domains {}
+  set branch_nets {}
+  set room {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net domain
+    dict set domains $net $domain
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sram_clock_* [$net getName]] ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x y
+    dict lappend branch_nets $domain [list $net [net_arrival $net ss] [net_arrival $net ff] $x $y]
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    dict set room $net [expr {($others ? 8 : 24) - $registers}]
+  }
+
+  set worst 0.0
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_pins [get_full_name $pin]]} continue
+    set error [expr {max(abs([dict get $corners ss] * 1e12 - $mean(ss)), abs([dict get $corners ff] * 1e12 - $mean(ff)))}]
+    set worst [expr {max($worst, $error)}]
+  }
+  if {$worst >= $best_worst} {
+    foreach move [lreverse $since_best] {
+      lassign $move iterm from to
+      $iterm disconnect
+      $iterm connect $from
+    }
+    puts [format "port register trim %d: port registers up to %.1f ps from the mean at SS or FF, %d moves since round %d undone" \
+      $round $worst [llength $since_best] $best_round]
+    break
+  }
+  set best_worst $worst
+  set best_round $round
+  set since_best {}
+  if {$round == 7} {
+    puts [format "port register trim %d: port registers up to %.1f ps from the mean at SS or FF" $round $worst]
+    break
+  }
+
+  set moves {}
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_pins [get_full_name $pin]]} continue
+    set arrival_ss [expr {[dict get $corners ss] * 1e12}]
+    set arrival_ff [expr {[dict get $corners ff] * 1e12}]
+    set error [expr {max(abs($arrival_ss - $mean(ss)), abs($arrival_ff - $mean(ff)))}]
+    if {$error <= 20.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![dict exists $domains $net] || ![dict exists $branch_nets [dict get $domains $net]]} continue
+    # The register's own wire is taken to stay as it is.
+    set wire_ss [expr {$arrival_ss - [net_arrival $net ss]}]
+    set wire_ff [expr {$arrival_ff - [net_arrival $net ff]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_score [expr {$error - 1.0}]
+    foreach entry [dict get $branch_nets [dict get $domains $net]] {
+      lassign $entry candidate net_ss net_ff net_x net_y
+      if {$candidate eq $net || [dict get $room $candidate] < 1} continue
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      if {$distance > 80.0} continue
+      set score [expr {max(abs($net_ss + $wire_ss - $mean(ss)), abs($net_ff + $wire_ff - $mean(ff))) + 0.2 * $distance}]
+      if {$score < $best_score} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $iterm $net $best]
+      dict incr room $best -1
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm from to
+    $iterm disconnect
+    $iterm connect $to
+  }
+  set since_best $moves
+  puts [format "port register trim %d: port registers up to %.1f ps from the mean at SS or FF, %d moved" \
+    $round $worst [llength $moves]]
+  if {![llength $moves]} break
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the register nearest the mean arrival.
