@@ -603,6 +603,13 @@ detailed_placement
 # last round, and when a round leaves the worst register further from the
 # mean than the best round did, it undoes every move since that round and
 # stops.
+#
+# A leaf whose port registers are all late by more than 20 ps at both
+# corners is moved as a whole first: its buffer takes its input from the
+# net of its branch within 100 um that brings the leaf nearest the SS mean,
+# as in the balance. In full-10's second tree, 17 port registers of lane
+# 1's accept stage shared one leaf at the west edge, 37 ps late at SS and 30
+# at FF, and the one net near them that had room for registers was full.
 set best_worst 1e9
 set best_round 0
 set since_best {}
@@ -662,6 +669,28 @@ for {set round 1} {$round <= 7} {incr round} {
   }
 
   set moves {}
+  set leaves {}
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_pins [get_full_name $pin]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![leaf_net $net]} continue
+    dict lappend leaves $net [list [expr {[dict get $corners ss] * 1e12 - $mean(ss)}] \
+      [expr {[dict get $corners ff] * 1e12 - $mean(ff)}]]
+  }
+  set taps [tap_nets ss]
+  set retapped {}
+  dict for {net lates} $leaves {
+    if {[tcl::mathfunc::min {*}[concat {*}$lates]] <= 20.0 || ![dict exists $domains $net]} continue
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    set domain [dict get $domains $net]
+    if {$input eq "NULL" || ![dict exists $taps $domain]} continue
+    lassign [[$input getInst] getLocation] x y
+    set target [expr {[net_arrival [$input getNet] ss] - [mean_of [lmap late $lates {lindex $late 0}]]}]
+    lassign [best_tap [dict get $taps $domain] $target $x $y 0] tap cells error
+    if {$tap eq "" || [llength $cells] || $error > 8.0 || $tap eq [$input getNet]} continue
+    lappend moves [list $input [$input getNet] $tap]
+    dict set retapped $net 1
+  }
   dict for {pin corners} $latencies {
     if {![dict exists $port_pins [get_full_name $pin]]} continue
     set arrival_ss [expr {[dict get $corners ss] * 1e12}]
@@ -670,6 +699,7 @@ for {set round 1} {$round <= 7} {incr round} {
     if {$error <= 20.0} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
+    if {[dict exists $retapped $net]} continue
     if {![dict exists $domains $net] || ![dict exists $branch_nets [dict get $domains $net]]} continue
     # The register's own wire is taken to stay as it is.
     set wire_ss [expr {$arrival_ss - [net_arrival $net ss]}]
