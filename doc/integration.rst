@@ -21,6 +21,13 @@ swaps, besides the L and SL cells. Figures below that name full-07 or
 eco-05 come from those runs (full-07's route at 1dbb1a9, and eco-05's ECO
 at 0a036f4 on it) and were not measured again on full-08.
 
+The status hold (767176d) changed the RTL after release 1.0. A transfer
+that a core reset interrupts now leaves the ring's status copy with the
+whole status from before the reset. Its layout, run full-10, has not yet
+reached the views, so every figure below is release 1.0's, and those that
+follow the placement (chain lengths, clock arrivals, timing) will change
+with it.
+
 The outline, the pins, the supply straps and the M7 bands are made by the
 floorplan stage, and no later stage moves them. In full-07 the floorplan has
 a 12 um strip at the west edge and another at the east edge, so the lane
@@ -251,8 +258,9 @@ of lane position beats of the last step whose ``energy_partial`` was sent
 check atom conservation and the load of each home box. It is in the
 ring-side status copy beside ``DROP_COUNT``, ``STEP`` and ``SCALE``, so a
 read after the partial of step N returns step N once the next transfer has
-run, and a read during step N returns step N-1. In release 1.0 the address
-reads 0. No port changes.
+run, and a read during step N returns step N-1. In release 1.0 and in the
+current RTL, which adds the status hold to release 1.0, the address reads 0.
+Release 1.1 is deferred. No port changes.
 
 Scan
 ----

@@ -501,6 +501,7 @@ taken at ring speed.
      - ro
      - 0
      - bits 10:0, lane position beats of the last step whose partial was sent
+       (release 1.1, made as an ECO and not yet released; this RTL reads 0)
 
 A write to any of 0x00 to 0x07 or 0x10 to 0x2F clears the shadow-valid flag, and
 a write to ``COMMIT`` sets it, so software writes a complete set and then

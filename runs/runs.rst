@@ -496,3 +496,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - not run
      - 0 router markers; sign-off routing 35 corner-spacing markers, DRC 10 in 139 windows
      - 36,038
+   * - :doc:`full-10 <full-10>`
+     - 767176d (status hold) from an empty build folder; clock tree at b6819ad and 6cc7130
+     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); global route; detailed route running at this record
+     - -48.9 at global route
+     - -912 at global route
+     - -15.3 at FF, global route
+     - 0
+     - not reached
+     - 36,104

@@ -22,40 +22,33 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design is **signed off**: `make signoff` at 482d546 ended in SIGNOFF
-PASS, with the own checks (scan shift, four-state reset, floorplan,
-targets) and the views passing. Every stage of its database came from run
-full-08 (runs/full-08.rst), which ran them all at 5090201 from an empty
-build folder; 482d546 changes no input of a stage (it adds records and
-empties signoff/pending), so every stage read "up to date" from its
-content stamps, and only the views' read-back and the checks ran again.
-full-08's own sign-off passed every check of the design but failed on two
-stale pending rows of eco-05, under which nothing failed any more.
+The design at this commit is **not signed off**. Release 1.0 (482d546) was
+signed off, but its ring could copy the core's status while a core reset
+changed it, so a read after a core reset that interrupted a configuration
+transfer could return values that never existed. The status hold (767176d)
+mends that in the RTL: the core drives its status through registers that hold
+from the rise of a transfer request until the ring has answered it or has seen
+the core go down. The bench run `status_reset` fails on the 1.0 RTL (22 of 72
+core resets read the reset values) and passes on this one.
 
-Setup passed at every corner and mode (+3.0 ps at SS), hold as well
-(+0.001 ps at FF, +3.1 ps at TT), with no pin over the slew limit. Hold at
-FF passes by 0.001 ps: the ECO's threshold-voltage swaps took it from
--5.1 ps on the route, and the margin is below a picosecond.
+The RTL change needs a new layout, run full-10 (runs/full-10.rst). It started
+from an empty build folder at 767176d; two clock tree fixes followed
+(b6819ad, 6cc7130), and the third tree met the 30 ps port register bound.
+Global route had no overflow, with setup at -48.9 ps and hold at -15.3 ps
+on estimated parasitics, and one clock-tree pin over the slew limit (the
+input of the root buffer under lane 1's slot gate, 373 ps against 320). At
+this record the detailed route is running. The flow's ECO, the finish, the
+views and `make signoff` have not run on this RTL, so it has no sign-off
+verdict, and signoff/pending lists no miss of it.
 
-The acceptance reports of full-08 (lane stage timing with scan inputs,
-lane fanout, cells by unit) are in runs/acceptance-full-08.txt.
-
-Release 1.1, which adds the read-only register `ATOM_COUNT` (0x44) by a
-gate-level ECO on the routed 1.0 database, is **not signed off**, and
-release 1.0 stays the signed-off release. Its RTL, model, cases and bench
-are patches in `eco/`; the bench passes on the patched RTL and fails on
-the 1.0 RTL. The ECO keeps every 1.0 cell in place (cells_moved 0), and
-equivalence, RTL match and gate-level simulation pass on its database.
-In the closing `make signoff` at e42267a (run eco-07, on this session's
-build folder, 1.0 stages up to date by their content stamps) the 1.0
-configuration ended in SIGNOFF PASS again, and the ECO's in SIGNOFF FAIL: the route of the changed nets, in three rounds with
-guards on held line ends, leaves 35 corner-spacing markers against the
-held 1.0 wires (routing and DRC, open in signoff/pending); a scan-enable
-net that took three new flops misses the slew limit at 24 clock-gate
-pins; the patch reads the `cfg_in_frame` port net without a buffer; hold
-at FF misses by 0.11 ps at 1.0's worst endpoint; and the power and IR
-checks did not run for a wrongly named workload, corrected after the run
-(runs/eco-07.rst).
+Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
+the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
+SIGNOFF FAIL on corner spacing of the held-wire route, a scan-enable slew,
+an unbuffered port net and 0.11 ps of hold). Its patches, scripts and
+configuration stay in `eco/`, `flow/eco*.tcl`, `flow/eco.mk` and
+`scripts/eco_*`, outside the build and CI, and run at f0b6aae, whose build
+starts from the 1.0 RTL. The documents describe `ATOM_COUNT` as release
+1.1's; this RTL reads 0 at 0x44.
 
 ![ECO cells](runs/eco-07.png)
 
@@ -64,9 +57,10 @@ Release 1.1's database (run eco-07, e42267a) with its 278 ECO cells in red.
 ## Release 1.0
 
 Release 1.0 is commit 482d546. It holds the frozen RTL of a90eed9, the
-flow that made full-08, and signoff/pending empty; `make` rebuilds every
-view of it from the checkout, and `make signoff` at it gave SIGNOFF PASS
-(runs/full-08.rst). Its figures are those of the table below.
+flow that made full-08, and signoff/pending empty; `make` at that commit
+rebuilds every view of it, and `make signoff` at it gave SIGNOFF PASS
+(runs/full-08.rst). Its figures are those of the table below, the last
+column of which gives full-10's where the run has reached them.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
 shared units about 30,000 (doc/specification.rst, section Size), so one
@@ -75,41 +69,42 @@ step of 640 atoms in 330 cycles needs two lanes.
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of a90eed9, declared at 9e546fa. The frozen
+The RTL was frozen at the RTL of a90eed9, declared at 9e546fa. The frozen
 outline is 321.246 x 200.880 um (width 1.599 times the height, 52.0% starting
 utilization), and the floorplan check in CI holds the placed design to it.
 After freeze an RTL change needs a reason from a report, a review or a failing
-test.
+test. The one change since, the status hold (767176d), has the failing bench
+run `status_reset` as its reason.
 
 ## Targets and measured results
 
-| Target (the specification's) | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` |
-| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` |
-| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` |
-| Global route overflow | none | 0 | 5090201, run full-08 |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` |
-| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` |
-| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` |
+| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL |
+|---|---|---|---|---|
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | -48.9 ps at global route (estimated parasitics); detailed route not finished in this record |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | -15.3 ps at global route (estimated parasitics) |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | 328 cycles (sign-off bench, 552cbb3) |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | 7 cycles over 2,325 beats (sign-off bench, 552cbb3); gate-level runs not reached |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles (552cbb3) |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` | 30 of 30 and 19 of 20 (552cbb3) |
+| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | 99.9% of lines (682 of 683), 99.3% of branches (303 of 305) (552cbb3) |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | 75,747 by the flow's count (767176d) |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d) |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.9% after the clock tree |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | not reached |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 17.4 ps at SS, 25.6 ps at FF after the clock tree (6cc7130, placement parasitics) |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | not reached |
+| Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | not reached |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | not reached |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | not reached |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | not reached |
+| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | not reached |
+| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | not reached |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | not reached |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | not reached |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | not reached |
 
-### Release 1.0 and release 1.1 side by side
+### Release 1.1 (deferred ECO) beside release 1.0
 
 Release 1.0's figures are those of the table above (run full-08, and
 full-09 for the rebuilt database). Release 1.1's come from run eco-07: the
@@ -144,23 +139,17 @@ figure rests on the typical-only SRAM model, so they are estimates.
 ```
 make            # synthesis to the hand-off views in build/neptunite_int/
 make -j2 ci     # the checks that CI runs (the test command)
-make signoff    # everything to the views and the ECO, then both sign-off runs and the own checks
-make eco_sources eco_synth   # release 1.1's patched sources in build/eco/src, and their synthesis
-make eco_build  # release 1.1: gate-level patch, route of the changed nets, finish, timing report, views
-make check_eco_route eco_picture   # the ECO route's new markers between nets; the picture with the ECO cells
+make signoff    # everything to the views, then the sign-off run and the own checks
 ```
 
-Release 1.1 is made without editing the 1.0 sources: `make eco_sources`
-copies them to `build/eco/src` and applies the patches of `eco/` in name
-order, and `signoff/neptunite_int_eco.toml` signs the ECO off with the
-same limits, the 1.0 final database as its frozen start and its own
-goals. The ECO stages (flow/eco.mk) run on the 1.0 final database in
-place, so the 1.0 stages stay up to date by their content stamps. The
-ECO's route holds every other net as fixed wiring and runs in rounds
+Release 1.1's ECO is outside this build. At f0b6aae, `make eco_sources
+eco_synth` builds its patched sources, `make eco_build` its gate-level
+patch, held-wire route, finish, timing report and views on the 1.0 final
+database, and `make signoff` runs both configurations. The ECO's route
+holds every other net as fixed wiring and runs in rounds
 (`ECO_ROUTE_ROUNDS`, 3; `ECO_ROUTE_BUDGET`, 2,400 s a route): each round
 routes again the nets in the whole-die check's new markers between two
-nets, with guards on the held line ends in them, and the last round is
-kept when the rounds run out.
+nets, with guards on the held line ends in them.
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes, not their dates. `make ROUTE_OVERFLOW=allow`
@@ -168,8 +157,8 @@ lets a first pass through global-route overflow reach the views, with the
 overflow and the router's markers kept as misses, and
 `make DETAIL_ITERATIONS=N` stops detailed routing after iteration N (0 is
 the first; in full-03 the first two took 38 and 48 minutes) for a pass that
-has to reach sign-off in one session. The ECO then runs only if the capped
-route ended clean. The ECO makes threshold-voltage swaps only,
+has to reach sign-off in one session. The flow's ECO stage then runs only if
+the capped route ended clean. It makes threshold-voltage swaps only,
 which keep every wire: L to SL on paths short of setup, SL to L and then L
 to R on paths short of hold (flops, clock gates and the tree's drivers keep
 LVT), and SL drivers for slew. R cells appear only from the ECO on
@@ -195,16 +184,14 @@ It runs the reference model's tests, `signoff run signoff/neptunite_int.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 (which fails on an unconstrained endpoint, an SDC warning, an illegal macro or
 an unconnected supply), `signoff run --early` on the globally placed database,
-and the floorplan check. It also builds release 1.1's patched sources
-and runs their model tests and `signoff run signoff/neptunite_int_eco.toml
---only lock,design,bench,coverage,mutants`. `.ci/run` in a clean clone at
-9b78b5e, with an empty HOME, passed in 16 minutes (950 s), at low priority
-beside an ECO route of 12 threads. The CI run on a clean checkout of main
-at 5090201 passed in 23 minutes (1,360 s), and earlier clean-clone trials
-took 29 minutes (fc0eb86), 33 (d802ead) and 43 (f6608c0). Global placement
-is most of the time, and its length varies with the machine's other work
-(451 s in full-09 against 729 s in full-08), so the 20-minute aim is met in
-the 9b78b5e trial but not in every run.
+and the floorplan check. `.ci/run` in a clean clone at
+9b78b5e, with an empty HOME, passed in 16 minutes (950 s), and then also ran
+release 1.1's function group, which CI no longer runs. The CI run on a clean
+checkout of main at 5090201 passed in 23 minutes (1,360 s), and at f0b6aae
+in 12 minutes (701 s). Global placement is most of the time, and its length
+varies with the machine's other work (451 s in full-09, 729 s in full-08,
+1,283 s in full-10 beside other runs), so the 20-minute aim is not met in
+every run.
 
 ## Tools
 
