@@ -92,3 +92,63 @@ Setup is 27 ps and hold 10.6 ps worse than full-08's global route (-21.9
 and -4.7). The slew miss is on the input of the root buffer below lane 1's
 slot gate: the clock gate drives a long wire to it, and no repair touches a
 tree net.
+
+The slot gate's slew comes from the clock tree stage's long-net split.
+``clkbuf_0`` under ``lanes[1].u_lane.u_slot_gate.u_icg`` (an ``ICGx1``) had a
+net wider than 50 um, so the split moved it to the middle of its near half
+and hung a copy on the gate's output for the far half, once per level. The
+global route database shows the gate at (66.1, 70.5) driving four pins: the
+root buffer at (8.0, 63.7), 58 um away, and ``clock_split_164`` and
+``clock_split_18`` up to 49 um away. The stage's comment says that the
+buffer after a clock gate stays beside the gate, and the split breaks that.
+Skipping the split on a net whose buffer a clock gate feeds would keep it
+there. That change was written and not run, and it is not committed,
+because it changes every gated branch of the tree.
+
+Detailed route
+--------------
+
+6,266 s, to 0 markers after five iterations (19,473 / 2,192 / 1,106 / 25 /
+2 / 2 / 0 by the router's counts). The route stage's checks:
+
+.. code-block:: text
+
+   router markers                 met      0
+   setup, worst of SS and FF (ps) missed   -30.0
+   hold, worst of SS and FF (ps)  missed   -27.1
+   slew, load and fanout limits   missed   10 pins
+   port register offset (ps)      met      23.1, limit 30
+   SLVT share                     met      9.7%, limit 35%
+
+The worst hold path runs from ``force_x[18]`` into
+``lanes[0].u_lane.accept_force_x[18]_reg``: the input delay counts from a
+clock arrival of 229.0 ps at FF, and the register's clock arrives at
+300.7 ps. Seven of the slew misses are scan-enable pins of the write
+crossbar's staging gate clones (up to 340.5 ps); the others are
+``_083506_/A`` (368.9 ps), ``lanes[0].u_lane.skid_record[102]_reg/SI`` and
+``hold21948/Y``.
+
+Flow ECO
+--------
+
+1,377 s. L to SL swaps met setup (+5.5 ps); 52 L to R swaps took hold from
+-27.1 to -18.2 ps and then found no more cells to swap; two slew swaps left
+6 pins over the limit. The routed repair is off, so the misses stand.
+
+.. code-block:: text
+
+   metal-free round: 177 threshold-voltage swaps, no cell moved or connected anew, every net routed
+   setup 5.5 ps, hold -18.2 ps, 6 slew, capacitance or fanout violations
+
+The finish stage was started at 22:25 UTC, and this record was written
+before it ended. The views, the own checks and ``make signoff`` have not run
+on this database, so full-10 has no sign-off verdict.
+
+What failed or went unchecked
+-----------------------------
+
+- Hold at FF misses by 18.2 ps on the flow's extraction, and 6 pins miss
+  the slew limit. Neither was traced past the report lines above.
+- The clock tree fixes were judged on this run's tree alone.
+- The full-08 figures in the README and the integration notes stay release
+  1.0's, and none of them was measured on this layout.

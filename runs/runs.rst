@@ -498,10 +498,10 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 36,038
    * - :doc:`full-10 <full-10>`
      - 767176d (status hold) from an empty build folder; clock tree at b6819ad and 6cc7130
-     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); global route; detailed route running at this record
-     - -48.9 at global route
-     - -912 at global route
-     - -15.3 at FF, global route
+     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); global route; detailed route to 0 markers; flow ECO: setup met, hold and slew missed; finish, views and sign-off not run in the record
+     - +5.5 after the ECO (-30.0 after the route)
+     - 0 after the ECO
+     - -18.2 at FF after the ECO (-27.1 after the route)
      - 0
-     - not reached
-     - 36,104
+     - 0 router markers
+     - 36,104 at global route

@@ -34,12 +34,12 @@ core resets read the reset values) and passes on this one.
 The RTL change needs a new layout, run full-10 (runs/full-10.rst). It started
 from an empty build folder at 767176d; two clock tree fixes followed
 (b6819ad, 6cc7130), and the third tree met the 30 ps port register bound.
-Global route had no overflow, with setup at -48.9 ps and hold at -15.3 ps
-on estimated parasitics, and one clock-tree pin over the slew limit (the
-input of the root buffer under lane 1's slot gate, 373 ps against 320). At
-this record the detailed route is running. The flow's ECO, the finish, the
-views and `make signoff` have not run on this RTL, so it has no sign-off
-verdict, and signoff/pending lists no miss of it.
+Global route had no overflow, and the detailed route ended with 0 markers.
+After the flow's ECO, setup is met (+5.5 ps) but hold at FF misses by
+18.2 ps and 6 pins miss the slew limit, on the flow's extraction. The
+finish stage was running when this record was written. The views and
+`make signoff` have not run on this RTL, so it has no sign-off verdict,
+and signoff/pending lists no miss of it.
 
 Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
 the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
@@ -80,8 +80,8 @@ run `status_reset` as its reason.
 
 | Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | -48.9 ps at global route (estimated parasitics); detailed route not finished in this record |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | -15.3 ps at global route (estimated parasitics) |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | +5.5 ps after the flow's ECO (flow extraction; -30.0 after the route) |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | -18.2 ps after the flow's ECO (flow extraction), missed |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | 328 cycles (sign-off bench, 552cbb3) |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | 7 cycles over 2,325 beats (sign-off bench, 552cbb3); gate-level runs not reached |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles (552cbb3) |
@@ -89,16 +89,16 @@ run `status_reset` as its reason.
 | Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | 99.9% of lines (682 of 683), 99.3% of branches (303 of 305) (552cbb3) |
 | Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | 75,747 by the flow's count (767176d) |
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d) |
-| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.9% after the clock tree |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | not reached |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 17.4 ps at SS, 25.6 ps at FF after the clock tree (6cc7130, placement parasitics) |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.7% after routing (6cc7130) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (route stage check, 6cc7130) |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 23.1 ps after routing (route stage check, 6cc7130) |
 | Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | not reached |
 | Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | not reached |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | not reached |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); sign-off DRC not run |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (route stage check, 6cc7130) |
 | Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | not reached |
 | LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | not reached |
-| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | not reached |
+| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 6 pins over after the flow's ECO (flow extraction), missed |
 | Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | not reached |
 | Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | not reached |
 | Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | not reached |
