@@ -62,9 +62,39 @@ eco: route
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SPEF) $(CONSTRAINTS) $(BACKEND_SCRIPTS) $(RVT) flow/split.tcl flow/eco.tcl \
 	  -- $(OPENROAD) flow/eco.tcl
 
-finish: eco
+# CLOSURE ECO
+# The misses that the metal-free round leaves get delay cells and slew
+# buffers of their own, in the functional and then the shift mode
+# (flow/closure.tcl). The nets that they change are routed with every other
+# net held as fixed wiring, in rounds until the whole-die check finds no new
+# marker between nets (flow/eco_route.tcl): at most ECO_ROUTE_ROUNDS rounds,
+# ECO_ROUTE_BUDGET seconds a route. The whole-die incremental route of
+# ECO_ROUTE=1 visits the whole die in each iteration and did not end inside
+# a session on this design (runs/eco-04.rst).
+export ECO_ROUTE_ROUNDS ?= 5
+export ECO_ROUTE_BUDGET ?= 2400
+CLOSURE := $(RESULTS)/closure
+.PHONY: closure
+
+closure: eco
+	@$(STAGE) 5_3_closure $(CLOSURE)/5_route.odb \
+	  "$(DETAIL_SETTINGS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_BUDGET)" \
+	  $(RESULTS)/eco/5_route.odb $(RESULTS)/eco/5_route.spef $(CONSTRAINTS) constraints/shift.sdc \
+	  $(BACKEND_SCRIPTS) $(RVT) scripts/checks_common.tcl flow/split.tcl flow/closure.tcl \
+	  flow/eco_route.tcl scripts/eco_blocking_nets.py scripts/eco_hold_wires.py \
+	  scripts/eco_splice_wires.py scripts/eco_route_round.py \
+	  -- sh -c "CLOSURE_STEP=func $(OPENROAD) flow/closure.tcl \
+	    && CLOSURE_STEP=shift SHIFT_SDC=$(CURDIR)/constraints/shift.sdc $(OPENROAD) flow/closure.tcl \
+	    && if [ -s $(CLOSURE)/nets.txt ]; then \
+	         ECO_FOLDER=$(CLOSURE) ECO_STEP=rounds $(OPENROAD) flow/eco_route.tcl \
+	         && cp $(CLOSURE)/eco_routed.odb $(CLOSURE)/routed.odb \
+	         && cp $(CLOSURE)/markers_left.txt $(REPORTS)/5_3_closure_markers.txt; \
+	       else cp $(CLOSURE)/patched.odb $(CLOSURE)/routed.odb; fi \
+	    && CLOSURE_STEP=report $(OPENROAD) flow/closure.tcl"
+
+finish: closure
 	@$(STAGE) 6_final $(RESULTS)/6_final.gds "$(BACKEND_SETTINGS)" \
-	  $(RESULTS)/eco/5_route.odb $(CONSTRAINTS) $(SETUP) $(RVT) flow/finish.tcl flow/stream.py \
+	  $(CLOSURE)/5_route.odb $(CONSTRAINTS) $(SETUP) $(RVT) flow/finish.tcl flow/stream.py \
 	  -- sh -c "$(OPENROAD) flow/finish.tcl && $(STREAM)"
 
 # The views folder is emptied first, so that no view of an earlier run passes

@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/rvt.tcl
 set_thread_count $::env(ROUTE_THREADS)
 source $::env(FLOW_DIR)/backend_checks.tcl
 set ::clock_tree_built 1
-source $::env(SDC)
 set block [ord::get_db_block]
 set eco $results/eco
 file mkdir $eco
@@ -27,6 +26,11 @@ proc read_route_parasitics {} {
   read_spef -corner ff $spef
 }
 read_route_parasitics
+# The SDC picks the register that its port budgets count from by clock
+# arrival, so it is read after the parasitics. On full-10's route, read
+# before them, it gave hold -18.2 ps at lane 0's force_x ports and setup
+# +5.5 ps; read after them, hold -1.3 and setup -4.7 ps (pos_ready[2]).
+source $::env(SDC)
 
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

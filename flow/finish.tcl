@@ -1,4 +1,4 @@
-set checkpoint $::env(RESULTS)/eco/5_route.odb
+set checkpoint $::env(RESULTS)/closure/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
@@ -103,9 +103,11 @@ if {![file exists $results/6_final.spef] || [file size $results/6_final.spef] ==
 
 # FINAL TIMING
 set ::clock_tree_built 1
-source $::env(SDC)
 read_spef -corner ss $results/6_final.spef
 read_spef -corner ff $results/6_final.spef
+# After the parasitics: the SDC picks its port budgets' reference register
+# by clock arrival.
+source $::env(SDC)
 set report $reports/6_final_timing.txt
 puts "Final database, extracted parasitics"
 report_worst_slack -max > $report

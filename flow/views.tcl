@@ -14,9 +14,9 @@ if {$view in {func shift}} {
   source $::env(FLOW_DIR)/setup.tcl
   source $::env(FLOW_DIR)/rvt.tcl
   set ::clock_tree_built 1
-  source $::env(SDC)
   read_spef -corner ss $results/6_final.spef
   read_spef -corner ff $results/6_final.spef
+  source $::env(SDC)
   write_sdc -no_timestamp $views/neptunite_int_$view.sdc
 
   # Each line is read back by the timing check.
