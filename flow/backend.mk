@@ -34,7 +34,7 @@ STREAM := $(PYTHON_EXE) flow/stream.py --design $(DESIGN) \
   --def $(RESULTS)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS)) \
   $(addprefix --gds ,$(CELL_GDS)) --black-box fakeram7_256x256 \
-  --out $(RESULTS)/6_final.gds
+  --segments $(RESULTS)/6_final_segments.txt --out $(RESULTS)/6_final.gds
 
 .PHONY: cts global_route route eco finish views
 

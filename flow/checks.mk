@@ -24,12 +24,17 @@ check_targets:
 scan_shift:
 	scripts/scan_shift_sim.sh $(SCAN_DB) $(CHECKS)/scan_shift
 
-# Icarus cannot run the RTL's concurrent assertions, which the Verilator bench
-# enforces, so this build leaves them out.
+# Icarus 13 cannot parse the RTL's concurrent assertions (an implication in a
+# property is a syntax error even with -gno-assertions), and the Verilator
+# bench enforces them, so this build reads copies of the RTL without them
+# (scripts/strip_assertions.py).
 reset_x:
+	@rm -rf $(CHECKS)/reset_x
 	@mkdir -p $(CHECKS)/reset_x
+	python3 scripts/strip_assertions.py --out $(CHECKS)/reset_x/rtl $(RTL_FILES)
 	iverilog -g2012 -gno-assertions -s reset_x_tb -o $(CHECKS)/reset_x/reset_x.vvp \
-	  tb/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECKS)/reset_x/build.log 2>&1 \
+	  tb/reset_x_tb.sv $(addprefix $(CHECKS)/reset_x/rtl/,$(notdir $(RTL_FILES))) $(SIM_MODELS) \
+	  > $(CHECKS)/reset_x/build.log 2>&1 \
 	  || { grep -v sorry $(CHECKS)/reset_x/build.log; exit 1; }
 	vvp -n $(CHECKS)/reset_x/reset_x.vvp > $(CHECKS)/reset_x/run.log
 	@grep '^RESETX' $(CHECKS)/reset_x/run.log

@@ -82,6 +82,40 @@ if {$gaps} {
 write_db $results/6_final.odb
 write_def $results/6_final.def
 
+# WIRE SEGMENTS
+# KLayout's DEF reader draws a routed path with extensions at its two ends
+# only, while the database gives each segment the default extension at both
+# of its ends unless the point names another. Where a path runs on past a
+# vertex into a stub shorter than the extension and ends it with 0, the
+# database's segment reaches past the stub's end (6 nm on full-10: sign-off's
+# LVS found 10 such places missing from the first stream). The stream adds
+# every segment of the signal wires, so that the GDS holds the database's
+# metal.
+set file [open $results/6_final_segments.txt w]
+set segments 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} continue
+      puts $file "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      incr segments
+    }
+  }
+}
+close $file
+puts "wire segments written for the stream: $segments"
+if {!$segments} {
+  error "no wire segment found"
+}
+
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -11,6 +11,7 @@ parser.add_argument("--lyt", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
 parser.add_argument("--black-box", action="append", default=[])
+parser.add_argument("--segments", help="the database's wire segments: LAYER X1 Y1 X2 Y2 in DEF units")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -39,6 +40,41 @@ with open(args.def_file) as def_text:
             used_vias.update(re.findall(r"\)\s+([A-Za-z]\w*)", line))
 used_vias -= {"MASK", "RECT", "VIRTUAL"}
 missing_vias = sorted(name for name in used_vias if not layout.has_cell("VIA_" + name))
+
+# WIRE SEGMENTS
+# The DEF reader draws each routed path with its end extensions only; the
+# database gives every segment its own (flow/finish.tcl). Each segment of
+# the database goes in as a box on its layer's drawing layer (M1 19/0, Mn
+# 10n/0), so that the stream holds the database's metal.
+if args.segments:
+    def_units = None
+    with open(args.def_file) as def_text:
+        for line in def_text:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                def_units = int(match.group(1))
+                break
+    if def_units is None:
+        sys.exit("stream: the DEF names no UNITS DISTANCE MICRONS")
+    scale = 1.0 / def_units
+    targets = {}
+    added = 0
+    with open(args.segments) as segments:
+        for number, line in enumerate(segments, 1):
+            fields = line.split()
+            match = re.fullmatch(r"M(\d)", fields[0]) if len(fields) == 5 else None
+            if not match:
+                sys.exit(f"stream: {args.segments} line {number} is not LAYER X1 Y1 X2 Y2: {line.strip()}")
+            level = int(match.group(1))
+            gds_layer = 19 if level == 1 else 10 * level
+            if gds_layer not in targets:
+                targets[gds_layer] = layout.layer(gds_layer, 0)
+            x1, y1, x2, y2 = (int(value) * scale for value in fields[1:])
+            top.shapes(targets[gds_layer]).insert(db.DBox(x1, y1, x2, y2))
+            added += 1
+    if not added:
+        sys.exit(f"stream: {args.segments} holds no segment")
+    print(f"wire segments of the database added to the stream: {added}")
 
 # The cells come from the kit's GDS, not from their LEF outlines.
 for cell in layout.each_cell():
