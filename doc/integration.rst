@@ -23,10 +23,14 @@ at 0a036f4 on it) and were not measured again on full-08.
 
 The status hold (767176d) changed the RTL after release 1.0. A transfer
 that a core reset interrupts now leaves the ring's status copy with the
-whole status from before the reset. Its layout, run full-10, has not yet
-reached the views, so every figure below is release 1.0's, and those that
-follow the placement (chain lengths, clock arrivals, timing) will change
-with it.
+whole status from before the reset. Its layout is run full-10, whose views
+(stages to the route at 6cc7130, the flow's ECO and the closure ECO at
+5077eeb, the stream at 9634aee) are the hand-off of this RTL. They are not signed off: sign-off at 9634aee
+failed on DRC (runs/full-10.rst), while its timing, electrical, LVS, power
+and IR groups passed.
+The figures below are release 1.0's unless they name full-10, and those
+that follow the placement (chain lengths, clock arrivals, timing) differ on
+full-10's views; read them from the views themselves.
 
 The outline, the pins, the supply straps and the M7 bands are made by the
 floorplan stage, and no later stage moves them. In full-07 the floorplan has

@@ -497,11 +497,11 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0 router markers; sign-off routing 35 corner-spacing markers, DRC 10 in 139 windows
      - 36,038
    * - :doc:`full-10 <full-10>`
-     - 767176d (status hold) from an empty build folder; clock tree at b6819ad and 6cc7130
-     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); global route; detailed route to 0 markers; flow ECO: setup met, hold and slew missed; finish, views and sign-off not run in the record
-     - +5.5 after the ECO (-30.0 after the route)
-     - 0 after the ECO
-     - -18.2 at FF after the ECO (-27.1 after the route)
+     - 767176d (status hold) from an empty build folder to the route, clock tree at b6819ad and 6cc7130; flow ECO and closure ECO at 5077eeb, stream at 9634aee
+     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); detailed route to 0 markers; flow ECO (SDC after the parasitics); closure ECO (18 cells, 88 nets routed against held wires, no new marker between nets); finish, views; sign-off at 9634aee: SIGNOFF FAIL on drc
+     - +5.59 after the closure ECO (flow extraction); sign-off slack passed
      - 0
-     - 0 router markers
-     - 36,104 at global route
+     - +0.44 at FF after the closure ECO (flow extraction); sign-off slack passed
+     - 0
+     - 0 router markers; sign-off DRC failed (V1.M2.EN.2 31,417; M3.S.6 1,780; M2.S.6 202; M2.S.2 1)
+     - 36,106 (final)

@@ -9,12 +9,13 @@ thermostat. It is one flat ASAP7 macro, `neptunite_int`, on a 941 ps core clock
 (1.0625 GHz at SS, 0.63 V, 100 C), with eight `fakeram7_256x256` SRAMs as two
 buffers of four banks.
 
-![Routed layout](runs/full-08.png)
+![Routed layout](runs/full-10.png)
 
-The routed block of run full-08 (every stage at 5090201 from an empty build
-folder, router run to its end with 0 markers): the port register strip at
-the west edge, macro group L, the lanes, macro group R and the migration
-strip at the east edge.
+The final block of run full-10 (the status hold's layout, runs/full-10.rst:
+stages to the route from an empty build folder at 767176d to 6cc7130, the
+flow's ECO and the closure ECO at 5077eeb): the port register strip at the
+west edge, macro group L, the lanes, macro group R and the migration strip
+at the east edge.
 
 The documents in `doc/` hold the Neptunite-INT specification, the
 Neptunite-INT interface (ports, registers and the ordering rules that
@@ -22,7 +23,7 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design at this commit is **not signed off**. Release 1.0 (482d546) was
+The design at this commit is **not signed off** (SIGNOFF FAIL on drc at 9634aee, below). Release 1.0 (482d546) was
 signed off, but its ring could copy the core's status while a core reset
 changed it, so a read after a core reset that interrupted a configuration
 transfer could return values that never existed. The status hold (767176d)
@@ -31,23 +32,42 @@ from the rise of a transfer request until the ring has answered it or has seen
 the core go down. The bench run `status_reset` fails on the 1.0 RTL (22 of 72
 core resets read the reset values) and passes on this one.
 
-The RTL change needs a new layout, run full-10 (runs/full-10.rst). It started
-from an empty build folder at 767176d; two clock tree fixes followed
-(b6819ad, 6cc7130), and the third tree met the 30 ps port register bound.
-Global route had no overflow, and the detailed route ended with 0 markers.
-After the flow's ECO, setup is met (+5.5 ps) but hold at FF misses by
-18.2 ps and 6 pins miss the slew limit, on the flow's extraction. The
-finish stage was running when this record was written. The views and
-`make signoff` have not run on this RTL, so it has no sign-off verdict,
-and signoff/pending lists no miss of it.
+The RTL change needs a new layout, run full-10 (runs/full-10.rst). Its
+stages to the detailed route ran from an empty build folder (767176d, with
+the clock tree fixes b6819ad and 6cc7130; 0 router markers). In a second
+session the flow's ECO ran again and the new closure stage mended what it
+left on the routed database (5077eeb): 32 L to SL swaps on port paths, 3
+leaf buffers for register clock pins over the slew bound, one slew split and
+14 delay cells, with their 88 nets routed against the held rest of the
+route. The finish stage's extraction reads setup +5.59 ps and hold
++0.44 ps. The stream writes the database's wire segments (9634aee).
+
+`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at
+5077eeb failed lvs (gds/wires: 10 M2 shapes of the database missing from
+the GDS, where KLayout's DEF reader joins short end stubs) and reset_x
+(Icarus rejects the status assertion); it was stopped after lvs. 9634aee
+mends both. The same command at 9634aee, from 02:57 UTC, passed lock,
+size, structure, design, bench (14 of 14), coverage, equiv, gatesim
+(20 of 20), mutants, crossings, rtl, grid, macros, power, lvs (7 of 7), ir,
+placement, parasitics, electrical (13 of 13), slack (36 of 36) and corners,
+and the own checks (scan_shift, reset_x, check_floorplan, check_targets),
+and failed drc: V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202 and M2.S.2 1.
+The deck did not run on 5077eeb's GDS, so whether the segment boxes that
+9634aee adds to the stream cause these is not known; not traced. The other
+groups (routing, clocks, sdc, exceptions, constrained, frozen, goals and
+the rest) had not ended when this was written, and signoff/pending lists
+the drc miss.
 
 Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
 the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
 SIGNOFF FAIL on corner spacing of the held-wire route, a scan-enable slew,
 an unbuffered port net and 0.11 ps of hold). Its patches, scripts and
-configuration stay in `eco/`, `flow/eco*.tcl`, `flow/eco.mk` and
-`scripts/eco_*`, outside the build and CI, and run at f0b6aae, whose build
-starts from the 1.0 RTL. The documents describe `ATOM_COUNT` as release
+configuration stay in `eco/`, `flow/eco.mk`, `flow/eco_patch.tcl`,
+`flow/eco_patch_map.tcl`, `flow/eco_timing.tcl`, `scripts/eco_sources.sh`
+and `scripts/eco_picture.py`, outside the build and CI, and run at
+f0b6aae, whose build starts from the 1.0 RTL. Its held-wire route
+(`flow/eco_route.tcl` and the `scripts/eco_*.py` that it calls) now also
+serves the closure stage. The documents describe `ATOM_COUNT` as release
 1.1's; this RTL reads 0 at 0x44.
 
 ![ECO cells](runs/eco-07.png)
@@ -78,31 +98,31 @@ run `status_reset` as its reason.
 
 ## Targets and measured results
 
-| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL |
+| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL (9634aee) |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | +5.5 ps after the flow's ECO (flow extraction; -30.0 after the route) |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | -18.2 ps after the flow's ECO (flow extraction), missed |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | 328 cycles (sign-off bench, 552cbb3) |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | 7 cycles over 2,325 beats (sign-off bench, 552cbb3); gate-level runs not reached |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles (552cbb3) |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` | 30 of 30 and 19 of 20 (552cbb3) |
-| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | 99.9% of lines (682 of 683), 99.3% of branches (303 of 305) (552cbb3) |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | 75,747 by the flow's count (767176d) |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d) |
-| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.7% after routing (6cc7130) |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (route stage check, 6cc7130) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 23.1 ps after routing (route stage check, 6cc7130) |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | not reached |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | met: sign-off slack 36 of 36 in both modes at SS, TT and FF (9634aee); +5.59 ps on the flow's extraction |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | met: sign-off slack 36 of 36 (9634aee); +0.44 ps at FF on the flow's extraction |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | bench 14 of 14 passed (sign-off at 9634aee); 328 cycles read at 552cbb3, the same RTL |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | bench 14 of 14 passed and gatesim 20 of 20 (9634aee); 7 cycles over 2,325 beats read at 552cbb3 |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles (552cbb3, the same RTL); bench passed at 9634aee |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` | mutants 2 of 2 items passed (9634aee); 30 of 30 and 19 of 20 read at 552cbb3 |
+| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | coverage 3 of 3 passed (9634aee); 99.9% of lines, 99.3% of branches read at 552cbb3 |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | size 2 of 2 passed (9634aee); 75,747 by the flow's count (767176d) |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d); placement 4 of 4 passed (9634aee) |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,095 cells, targets check at 9634aee) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (targets check at 9634aee, lanes[0].u_lane.accept_force_x[22]_reg) |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 23.1 ps at SS against 47.05 ps by sign-off's clocks group before the closure ECO (5077eeb); the clocks group of 9634aee had not ended when this was written |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | 88.77 ps at TT before the closure ECO (5077eeb), missed; the closure ECO buffers those pins (96.5 ps at SS before, flow); the clocks group of 9634aee had not ended when this was written |
 | Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); sign-off DRC not run |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (route stage check, 6cc7130) |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | not reached |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | not reached |
-| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 6 pins over after the flow's ECO (flow extraction), missed |
-| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | not reached |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | not reached |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | not reached |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | not reached |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); the closure ECO left no new marker between nets; sign-off DRC failed at 9634aee (V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202, M2.S.2 1), pending |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (targets check at 9634aee) |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | 20 of 20 items (sign-off at 9634aee) |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | passed, 7 of 7 (sign-off at 9634aee; failed gds/wires at 5077eeb, mended in the stream) |
+| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 0 pins (electrical 13 of 13, sign-off at 9634aee) |
+| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | every pin (grid 7 of 7, sign-off at 9634aee) |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | ir 2 of 2 and power 4 of 4 passed (9634aee) |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at 9634aee): func setup +5.586 ps at SS, hold +0.440 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | SIGNOFF FAIL at 9634aee on drc; the other groups listed in the status passed, the rest had not ended when this was written (runs/full-10.rst) |
 
 ### Release 1.1 (deferred ECO) beside release 1.0
 
@@ -162,12 +182,20 @@ the capped route ended clean. It makes threshold-voltage swaps only,
 which keep every wire: L to SL on paths short of setup, SL to L and then L
 to R on paths short of hold (flops, clock gates and the tree's drivers keep
 LVT), and SL drivers for slew. R cells appear only from the ECO on
-(flow/rvt.tcl). `make ECO_ROUTE=1` lets it go on to delay cells and slew
-splits at the misses and an incremental detailed route of the nets that
-they touch; on full-07's route that route swept the whole die from 1,129
-markers in each iteration and stopped on a pin without access (runs/eco-04.rst).
-Detailed routing and the ECO take `ROUTE_THREADS` (12), every other stage
-`THREADS` (8). `make signoff` builds the views, then runs the sign-off
+(flow/rvt.tcl). The closure stage (`make closure`, flow/closure.tcl) then
+mends what the swaps leave, in the functional and then the shift mode: L to
+SL swaps on port paths within 8 ps of setup, a leaf buffer for register
+clock pins over 62 ps at SS, slew splits, and delay cells at hold endpoints
+under 0.5 ps (5 ps on port paths). Only the new cells are placed, and the
+nets that they change are routed with every other net held as fixed wiring,
+in rounds until the whole-die check finds no new marker between nets
+(`ECO_ROUTE_ROUNDS`, 5; `ECO_ROUTE_BUDGET`, 2,400 s a route). From the ECO
+on, each session reads the SDC after the parasitics, so that the port
+budgets count from the register that sign-off picks. `make ECO_ROUTE=1`
+still lets the flow's ECO run its older routed repair, a whole-die
+incremental route that did not end inside a session on this design
+(runs/eco-04.rst). Detailed routing, the ECO and the closure stage take
+`ROUTE_THREADS` (12), every other stage `THREADS` (8). `make signoff` builds the views, then runs the sign-off
 command and the own checks side by side, each to its own verdict.
 `runs/signoff.csv` is generated, by `make signoff SIGNOFF_FLAGS=--record`,
 and the record check compares later runs with it.
