@@ -316,11 +316,13 @@ lane register fanout 18, 0 nets in the M7 bands). Sign-off, to 04:47 UTC:
          fail rule/V1.M2.EN.2: 31417 'enclosure of V1 by M2 on one side : 5nm', first at (232.06, 103.76)
 
 The groups routing, clocks, sdc, exceptions, constrained, frozen, goals,
-record and the rest had not ended when this record was written. The deck
-did not run on 5077eeb's GDS, so it is not known whether the segment boxes
-that 9634aee adds cause the DRC misses; the count (31,417 enclosure misses
-against none in full-08's GDS) points at the stream, but that was not
-traced. signoff/pending lists the drc miss.
+record and the rest had not ended when this record was written. The
+markers lie all over the die (about 1,800 in each 20 um square of the
+busiest, build/signoff/full/drc/violations.txt). A stream of the same
+database without the segment boxes was made, and at 84 markers sampled from
+the four failing rules the M2, M3, V1 and V2 shapes within 0.1 um are the
+same in both streams, so the boxes do not cause them. Their cause was not
+traced; full-08's GDS passed the deck. signoff/pending lists the drc miss.
 
 What failed or went unchecked
 -----------------------------
@@ -341,7 +343,8 @@ What failed or went unchecked
   (``clknet_2_1_0``, 8 registers at 88.8 ps at TT); the closure stage mends
   the slew afterwards. The trim itself was not changed.
 - The slot gate's long-net split (above) stays as it is.
-- DRC fails at 9634aee (above); its cause was not traced.
+- DRC fails at 9634aee (above); the segment boxes are ruled out at 84
+  sampled markers, and the cause was not traced.
 - The targets check's own stage report reads hold -6.63 ps in lane 0's
   accept stage; it reads the SDC before the parasitics, so its port paths
   count from another reference register than sign-off's. Not changed.

@@ -52,8 +52,10 @@ size, structure, design, bench (14 of 14), coverage, equiv, gatesim
 placement, parasitics, electrical (13 of 13), slack (36 of 36) and corners,
 and the own checks (scan_shift, reset_x, check_floorplan, check_targets),
 and failed drc: V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202 and M2.S.2 1.
-The deck did not run on 5077eeb's GDS, so whether the segment boxes that
-9634aee adds to the stream cause these is not known; not traced. The other
+The misses lie all over the die. At 84 sampled markers the M2, M3, V1 and
+V2 shapes equal those of a stream of the same database without the segment
+boxes that 9634aee adds, so the boxes do not cause them; their cause was
+not traced. The other
 groups (routing, clocks, sdc, exceptions, constrained, frozen, goals and
 the rest) had not ended when this was written, and signoff/pending lists
 the drc miss.
