@@ -315,8 +315,10 @@ lane register fanout 18, 0 nets in the M7 bands). Sign-off, to 04:47 UTC:
          fail rule/M3.S.6: 1780, first at (228.01, 96.99)
          fail rule/V1.M2.EN.2: 31417 'enclosure of V1 by M2 on one side : 5nm', first at (232.06, 103.76)
 
-The groups routing, clocks, sdc, exceptions, constrained, frozen, goals,
-record and the rest had not ended when this record was written. The
+By 05:15 UTC exceptions (3 of 3), clocks (16 of 16), constrained
+(19 of 19) and sdc (21 of 21) had passed as well, so the closure stage's
+leaf buffers brought the clock-pin slew at TT within 60 ps. The routing
+group and the verdict line had not ended when this record was written. The
 markers lie all over the die (about 1,800 in each 20 um square of the
 busiest, build/signoff/full/drc/violations.txt). A stream of the same
 database without the segment boxes was made, and at 84 markers sampled from

@@ -49,16 +49,16 @@ the GDS, where KLayout's DEF reader joins short end stubs) and reset_x
 mends both. The same command at 9634aee, from 02:57 UTC, passed lock,
 size, structure, design, bench (14 of 14), coverage, equiv, gatesim
 (20 of 20), mutants, crossings, rtl, grid, macros, power, lvs (7 of 7), ir,
-placement, parasitics, electrical (13 of 13), slack (36 of 36) and corners,
+placement, parasitics, electrical (13 of 13), slack (36 of 36), corners,
+exceptions, clocks (16 of 16), constrained and sdc,
 and the own checks (scan_shift, reset_x, check_floorplan, check_targets),
 and failed drc: V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202 and M2.S.2 1.
 The misses lie all over the die. At 84 sampled markers the M2, M3, V1 and
 V2 shapes equal those of a stream of the same database without the segment
 boxes that 9634aee adds, so the boxes do not cause them; their cause was
-not traced. The other
-groups (routing, clocks, sdc, exceptions, constrained, frozen, goals and
-the rest) had not ended when this was written, and signoff/pending lists
-the drc miss.
+not traced. The routing
+group and the run's verdict had not ended when this was written, and
+signoff/pending lists the drc miss.
 
 Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
 the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
@@ -113,8 +113,8 @@ run `status_reset` as its reason.
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d); placement 4 of 4 passed (9634aee) |
 | SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,095 cells, targets check at 9634aee) |
 | Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (targets check at 9634aee, lanes[0].u_lane.accept_force_x[22]_reg) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 23.1 ps at SS against 47.05 ps by sign-off's clocks group before the closure ECO (5077eeb); the clocks group of 9634aee had not ended when this was written |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | 88.77 ps at TT before the closure ECO (5077eeb), missed; the closure ECO buffers those pins (96.5 ps at SS before, flow); the clocks group of 9634aee had not ended when this was written |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | clocks 16 of 16 passed (sign-off at 9634aee); 23.1 ps at SS against 47.05 ps before the closure ECO (5077eeb) |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | within 60 ps (clocks 16 of 16, sign-off at 9634aee); 88.77 ps at TT before the closure ECO buffered lane 1's accept_force_x registers (5077eeb) |
 | Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
 | DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); the closure ECO left no new marker between nets; sign-off DRC failed at 9634aee (V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202, M2.S.2 1), pending |
 | Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (targets check at 9634aee) |
@@ -124,7 +124,7 @@ run `status_reset` as its reason.
 | Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | every pin (grid 7 of 7, sign-off at 9634aee) |
 | Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | ir 2 of 2 and power 4 of 4 passed (9634aee) |
 | Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at 9634aee): func setup +5.586 ps at SS, hold +0.440 ps at FF |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | SIGNOFF FAIL at 9634aee on drc; the other groups listed in the status passed, the rest had not ended when this was written (runs/full-10.rst) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | not signed off: drc failed at 9634aee; every other group listed in the status passed, and routing had not ended when this was written (runs/full-10.rst) |
 
 ### Release 1.1 (deferred ECO) beside release 1.0
 
