@@ -74,6 +74,9 @@ proc violations {} {
 # both modes. The route's new markers between nets are those that the
 # rounds of flow/eco_route.tcl left (markers_left.txt).
 if {$step eq "report"} {
+  # The database goes out before extraction, which drops the router's
+  # patch metal (minimum area patches on via stacks).
+  write_db $folder/5_route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $folder/routed.spef
@@ -110,7 +113,6 @@ if {$step eq "report"} {
   puts $file "functional mode (router markers: new markers between nets left by the ECO's route)"
   routed_checks $file ""
   close $file
-  write_db $folder/5_route.odb
   exit
 }
 
