@@ -24,10 +24,14 @@ at 0a036f4 on it) and were not measured again on full-08.
 The status hold (767176d) changed the RTL after release 1.0. A transfer
 that a core reset interrupts now leaves the ring's status copy with the
 whole status from before the reset. Its layout is run full-10, whose views
-(stages to the route at 6cc7130, the flow's ECO and the closure ECO at
-5077eeb, the stream at 9634aee) are the hand-off of this RTL. They are not signed off: sign-off at 9634aee
-failed on DRC (runs/full-10.rst), while its timing, electrical, LVS, power
-and IR groups passed.
+(stages to the route at 6cc7130, the flow's ECO at 5077eeb, the closure
+stage at 0104887) are the hand-off of this RTL. Sign-off at dbe49fc passed
+every check: setup +3.25 ps at SS, hold +0.44 ps at FF, no pin over the
+320 ps slew limit, DRC, LVS, routing, clocks, the grid and IR drop
+(runs/full-10.rst). Lane 1's eight ``accept_force_x`` registers arrive
+38.4 ps after the mean ``clk`` arrival at SS, which passes sign-off's port
+skew bar but misses the specification's 30 ps. The port paths' slack is
+timed with their actual arrival and passed.
 The figures below are release 1.0's unless they name full-10, and those
 that follow the placement (chain lengths, clock arrivals, timing) differ on
 full-10's views; read them from the views themselves.

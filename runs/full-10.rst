@@ -7,7 +7,9 @@ sessions was gone, so the run started from an empty one: ``make finish
 THREADS=8 ROUTE_THREADS=12`` from 16:29 UTC. The clock tree stage failed its
 own port register check twice, and the run went on from the placed database
 after each fix (b6819ad, 6cc7130). The stages before the tree are those of
-767176d, and no later commit changes their inputs.
+767176d, and no later commit changes their inputs. After the closure stage
+(5077eeb, 0104887) the run ended in SIGNOFF PASS at dbe49fc, with one bound
+of the specification missed (the port register arrival, below).
 
 Stages to the clock tree
 ------------------------
@@ -323,8 +325,126 @@ markers lie all over the die (about 1,800 in each 20 um square of the
 busiest, build/signoff/full/drc/violations.txt). A stream of the same
 database without the segment boxes was made, and at 84 markers sampled from
 the four failing rules the M2, M3, V1 and V2 shapes within 0.1 um are the
-same in both streams, so the boxes do not cause them. Their cause was not
-traced; full-08's GDS passed the deck. signoff/pending lists the drc miss.
+same in both streams, so the boxes do not cause them. Their cause was
+found later (below); full-08's GDS had passed the deck.
+
+Cause of the DRC misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sampled V1.M2.EN.2 marker is a V1 under a V1-V2 stack with no M2
+wire, where the only M2 is the two vias' pads (28 by 18 nm, so 5 nm end
+caps on both sides). The router puts a minimum-area patch on M2 at such a
+stack (the technology LEF asks 0.000666 um2 of M2, a pad has 0.000504), and
+the routed databases hold it: net ``_029035_`` has an M2 patch at its stack
+at (229.221, 102.645) in ``5_route.odb``, ``eco/5_route.odb`` and
+``closure/routed.odb``, and none in ``closure/5_route.odb`` or the final
+database. The closure stage's report step wrote ``closure/5_route.odb``
+after its extraction, and ``extract_parasitics`` drops every patch from the
+wires. On ``closure/routed.odb``:
+
+.. code-block:: text
+
+   patch rects before extract_parasitics: 147977
+   patch rects after extract_parasitics: 0
+
+``check_antennas``, the other command of the report step that reads the
+wires, left all 147,977. The route and ECO stages write their databases
+before they extract, and the finish stage says so in a comment; the
+closure stage, new in 5077eeb, did not. The M3 corner spacing markers sit
+at the same kind of stack one level up: the sampled one at (228.01, 96.99)
+is an M3 stub end 8 nm below the start of the next M3 on the neighbouring
+track, which the patch would have carried past it.
+
+0104887 writes the closure stage's database at the start of its report
+step, before the extraction. The closure stage ran again with
+``make finish THREADS=8 ROUTE_THREADS=12`` (4,917 s, 06:29 to 07:51 UTC),
+with the same edits (32 swaps, 3 clock buffers, 1 split, 14 delay cells),
+the same route rounds (19, 7, 3 and 2 new markers, 88 nets) and the same
+report (setup +5.6 ps, hold +0.4 ps). The finish stage (341 s) then read
+setup +5.59 ps and hold +0.44 ps, and its DEF holds 147,977 patch
+rectangles (none before). The finish stage now writes 711,957 wire
+segments for the stream, against 744,758 from the database without
+patches, whose wires the extraction had also reordered.
+
+``signoff run signoff/neptunite_int.toml --only drc`` on the new GDS
+(07:57 to 08:27 UTC):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1762 s
+         fail pending/*: nothing fails under the pending row neptunite_int:drc: remove the row
+         note: the deck ran on 139 of the die's 693 windows; --seed draws others
+         note: 58627 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every rule passed, and the pending row was removed (the commit after
+0104887).
+
+Third sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`` at dbe49fc, 08:31 to 10:00 UTC, every stage and
+the views up to date (runs/full-10-signoff.txt). A first start at 0104887
+was stopped after 17 minutes, because sign-off reads the pending rows at
+its start and the drc row was still there.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1524 s
+   PASS  slack        36 of 36 items passed, 1631 s
+   PASS  clocks       16 of 16 items passed, 3080 s
+   PASS  routing      6 of 6 items passed, 4327 s
+   SIGNOFF PASS neptunite_int: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed (scan_shift 9 chains, reset_x 1,020 cycles,
+check_floorplan, check_targets: SLVT 9.8%, lane register fanout 18).
+A second drc run with ``--seed 2`` drew another 139 windows and passed as
+well (17 stock rules, 59,964 markers not judged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 9634aee
+     - dbe49fc
+   * - Patch rectangles in the final DEF
+     - 0
+     - 147,977
+   * - Sign-off drc
+     - failed: V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202, V1.S.3 24, M2.S.2 1
+     - passed, 3 of 3
+   * - Sign-off routing
+     - not ended
+     - passed, 6 of 6
+   * - Setup at SS, sign-off
+     - passed (figure not kept)
+     - +3.25 ps, ``mig_in_data[147]`` to ``u_migration_in.port_record[147]_reg/D``
+   * - Hold at FF, sign-off
+     - passed (figure not kept)
+     - +0.44 ps, ``u_migration_in.entries[384]_reg`` to ``u_write_crossbar.staged_record[595]_reg/D``
+   * - Slew at SS, worst pin
+     - passed
+     - 0.3198 ns at ``_083506_/A`` (bar 0.32)
+   * - Port register arrival from the mean, ``clk`` at SS
+     - not read
+     - 38.4 ps, ``lanes[1].u_lane.accept_force_x[10]_reg`` (sign-off bar 47.05 ps)
+   * - Static IR drop
+     - passed
+     - 1.49% on VDD (10.4 mV), 1.36% on VSS, 84.6 mW
+   * - Verdict
+     - SIGNOFF FAIL on drc
+     - SIGNOFF PASS, 28 passed
+
+The specification asks for every port register within 30 ps of the mean
+``clk`` arrival (section Clock tree). Sign-off's bar is 47.05 ps and
+passes, but the eight ``accept_force_x`` registers of lane 1 arrive 38.4 ps
+after the mean at SS, 38.9 ps at TT and 39.8 ps at FF. They are the
+registers of the closure stage's leaf buffer ``closure_clock_3``, which it
+hung below the mid-level net ``clknet_2_1_0`` to bring their clock slew
+within 60 ps; before the closure stage the furthest port register was
+23.1 ps from the mean. The port paths' setup and hold count from the
+actual arrivals and passed. signoff/pending lists the miss under the
+project's own key ``port_register_arrival``.
 
 What failed or went unchecked
 -----------------------------
@@ -345,8 +465,14 @@ What failed or went unchecked
   (``clknet_2_1_0``, 8 registers at 88.8 ps at TT); the closure stage mends
   the slew afterwards. The trim itself was not changed.
 - The slot gate's long-net split (above) stays as it is.
-- DRC fails at 9634aee (above); the segment boxes are ruled out at 84
-  sampled markers, and the cause was not traced.
+- The specification's 30 ps bound on the port registers' clock arrival is
+  missed by lane 1's eight ``accept_force_x`` registers (38.4 ps at SS,
+  above). Mending it needs the clock tree's trim to keep port registers on
+  leaf nets, or a closure edit that moves them to a leaf net of the right
+  arrival, and a new closure, finish and sign-off run.
+- The DRC misses of 9634aee were traced to the closure stage's
+  extraction (above). The deck's windows are a sample, 139 of 693, so the
+  other 554 windows were not checked in any run of this layout.
 - The targets check's own stage report reads hold -6.63 ps in lane 0's
   accept stage; it reads the SDC before the parasitics, so its port paths
   count from another reference register than sign-off's. Not changed.

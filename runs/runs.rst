@@ -497,11 +497,11 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0 router markers; sign-off routing 35 corner-spacing markers, DRC 10 in 139 windows
      - 36,038
    * - :doc:`full-10 <full-10>`
-     - 767176d (status hold) from an empty build folder to the route, clock tree at b6819ad and 6cc7130; flow ECO and closure ECO at 5077eeb, stream at 9634aee
-     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); detailed route to 0 markers; flow ECO (SDC after the parasitics); closure ECO (18 cells, 88 nets routed against held wires, no new marker between nets); finish, views; sign-off at 9634aee: SIGNOFF FAIL on drc
-     - +5.59 after the closure ECO (flow extraction); sign-off slack passed
+     - 767176d (status hold) from an empty build folder to the route, clock tree at b6819ad and 6cc7130; flow ECO at 5077eeb; closure ECO at 0104887; sign-off at dbe49fc
+     - clock tree failed its port register check twice (59.6, 38.5 ps), passed at 6cc7130 (17.4 ps SS, 25.6 ps FF); detailed route to 0 markers; flow ECO (SDC after the parasitics); closure ECO (18 cells, 88 nets routed against held wires, no new marker between nets); sign-off at 9634aee failed drc (the closure stage wrote its database after extraction, which drops the router's patches); closure rerun at 0104887; sign-off at dbe49fc: SIGNOFF PASS (port register arrival 38.4 ps against the specification's 30 ps, pending)
+     - +5.59 (flow extraction); +3.25 sign-off at SS
      - 0
-     - +0.44 at FF after the closure ECO (flow extraction); sign-off slack passed
+     - +0.44 at FF (flow extraction and sign-off)
      - 0
-     - 0 router markers; sign-off DRC failed (V1.M2.EN.2 31,417; M3.S.6 1,780; M2.S.6 202; M2.S.2 1)
+     - 0 router markers; sign-off DRC passed (139 of 693 windows, and a second draw of 139 with --seed 2); routing passed
      - 36,106 (final)

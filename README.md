@@ -13,7 +13,7 @@ buffers of four banks.
 
 The final block of run full-10 (the status hold's layout, runs/full-10.rst:
 stages to the route from an empty build folder at 767176d to 6cc7130, the
-flow's ECO and the closure ECO at 5077eeb): the port register strip at the
+flow's ECO at 5077eeb and the closure ECO at 0104887): the port register strip at the
 west edge, macro group L, the lanes, macro group R and the migration strip
 at the east edge.
 
@@ -23,42 +23,33 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design at this commit is **not signed off** (SIGNOFF FAIL on drc at 9634aee, below). Release 1.0 (482d546) was
-signed off, but its ring could copy the core's status while a core reset
-changed it, so a read after a core reset that interrupted a configuration
-transfer could return values that never existed. The status hold (767176d)
-mends that in the RTL: the core drives its status through registers that hold
-from the rise of a transfer request until the ring has answered it or has seen
-the core go down. The bench run `status_reset` fails on the 1.0 RTL (22 of 72
-core resets read the reset values) and passes on this one.
+The design at dbe49fc is signed off. `make signoff THREADS=8
+ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` on run full-10's stages gave
+SIGNOFF PASS (28 checks passed, runs/full-10-signoff.txt), and the own
+checks (scan_shift, reset_x, check_floorplan, check_targets) passed. One
+bound of the specification that sign-off does not hold is missed and stands
+in signoff/pending: lane 1's eight `accept_force_x` port registers arrive
+38.4 ps after the mean `clk` arrival at SS, against 30 ps. Sign-off's own
+port skew bar (47.05 ps) and the port paths' slack passed.
 
-The RTL change needs a new layout, run full-10 (runs/full-10.rst). Its
-stages to the detailed route ran from an empty build folder (767176d, with
-the clock tree fixes b6819ad and 6cc7130; 0 router markers). In a second
-session the flow's ECO ran again and the new closure stage mended what it
-left on the routed database (5077eeb): 32 L to SL swaps on port paths, 3
-leaf buffers for register clock pins over the slew bound, one slew split and
+Release 1.0 (482d546) was signed off, but its ring could copy the core's
+status while a core reset changed it, so a read after a core reset that
+interrupted a configuration transfer could return values that never
+existed. The status hold (767176d) mends that in the RTL: the core drives
+its status through registers that hold from the rise of a transfer request
+until the ring has answered it or has seen the core go down. The bench run
+`status_reset` fails on the 1.0 RTL (22 of 72 core resets read the reset
+values) and passes on this one.
+
+The RTL change needed a new layout, run full-10 (runs/full-10.rst): the
+stages to the detailed route from an empty build folder (767176d, with the
+clock tree fixes b6819ad and 6cc7130; 0 router markers), the flow's ECO
+(5077eeb) and the closure stage (0104887). The closure stage mends what the
+ECO leaves on the routed database: 32 L to SL swaps on port paths, 3 leaf
+buffers for register clock pins over the slew bound, one slew split and
 14 delay cells, with their 88 nets routed against the held rest of the
 route. The finish stage's extraction reads setup +5.59 ps and hold
-+0.44 ps. The stream writes the database's wire segments (9634aee).
-
-`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at
-5077eeb failed lvs (gds/wires: 10 M2 shapes of the database missing from
-the GDS, where KLayout's DEF reader joins short end stubs) and reset_x
-(Icarus rejects the status assertion); it was stopped after lvs. 9634aee
-mends both. The same command at 9634aee, from 02:57 UTC, passed lock,
-size, structure, design, bench (14 of 14), coverage, equiv, gatesim
-(20 of 20), mutants, crossings, rtl, grid, macros, power, lvs (7 of 7), ir,
-placement, parasitics, electrical (13 of 13), slack (36 of 36), corners,
-exceptions, clocks (16 of 16), constrained and sdc,
-and the own checks (scan_shift, reset_x, check_floorplan, check_targets),
-and failed drc: V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202 and M2.S.2 1.
-The misses lie all over the die. At 84 sampled markers the M2, M3, V1 and
-V2 shapes equal those of a stream of the same database without the segment
-boxes that 9634aee adds, so the boxes do not cause them; their cause was
-not traced. The routing
-group and the run's verdict had not ended when this was written, and
-signoff/pending lists the drc miss.
++0.44 ps, and sign-off reads +3.25 ps at SS and +0.44 ps at FF.
 
 Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
 the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
@@ -81,8 +72,9 @@ Release 1.1's database (run eco-07, e42267a) with its 278 ECO cells in red.
 Release 1.0 is commit 482d546. It holds the frozen RTL of a90eed9, the
 flow that made full-08, and signoff/pending empty; `make` at that commit
 rebuilds every view of it, and `make signoff` at it gave SIGNOFF PASS
-(runs/full-08.rst). Its figures are those of the table below, the last
-column of which gives full-10's where the run has reached them.
+(runs/full-08.rst). Its figures are those of the table below, whose last
+column gives full-10's from the sign-off run at dbe49fc unless it names
+another commit.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
 shared units about 30,000 (doc/specification.rst, section Size), so one
@@ -100,31 +92,31 @@ run `status_reset` as its reason.
 
 ## Targets and measured results
 
-| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL (9634aee) |
+| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL (sign-off at dbe49fc) |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | met: sign-off slack 36 of 36 in both modes at SS, TT and FF (9634aee); +5.59 ps on the flow's extraction |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | met: sign-off slack 36 of 36 (9634aee); +0.44 ps at FF on the flow's extraction |
-| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | bench 14 of 14 passed (sign-off at 9634aee); 328 cycles read at 552cbb3, the same RTL |
-| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | bench 14 of 14 passed and gatesim 20 of 20 (9634aee); 7 cycles over 2,325 beats read at 552cbb3 |
-| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles (552cbb3, the same RTL); bench passed at 9634aee |
-| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` | mutants 2 of 2 items passed (9634aee); 30 of 30 and 19 of 20 read at 552cbb3 |
-| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | coverage 3 of 3 passed (9634aee); 99.9% of lines, 99.3% of branches read at 552cbb3 |
-| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | size 2 of 2 passed (9634aee); 75,747 by the flow's count (767176d) |
-| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline (floorplan stage, 767176d); placement 4 of 4 passed (9634aee) |
-| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,095 cells, targets check at 9634aee) |
-| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (targets check at 9634aee, lanes[0].u_lane.accept_force_x[22]_reg) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | clocks 16 of 16 passed (sign-off at 9634aee); 23.1 ps at SS against 47.05 ps before the closure ECO (5077eeb) |
-| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | within 60 ps (clocks 16 of 16, sign-off at 9634aee); 88.77 ps at TT before the closure ECO buffered lane 1's accept_force_x registers (5077eeb) |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | +3.25 ps at SS (mig_in_data[147] to u_migration_in.port_record[147]_reg/D), slack 36 of 36 in both modes at SS, TT and FF; +5.59 ps on the flow's extraction |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | +0.44 ps at FF (u_migration_in.entries[384]_reg to u_write_crossbar.staged_record[595]_reg/D), the same on the flow's extraction; TT +7.8 ps and SS +8.0 ps |
+| Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | 328 cycles (bench 14 of 14) |
+| Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | 7 cycles over 2,325 unstalled beats; gatesim 20 of 20 |
+| Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20; the survivor is argued in tests/README.rst | 5090201, run full-08, `make signoff` | 30 of 30 and 19 of 20 (mutants 2 of 2) |
+| Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | 99.9% of lines, 99.3% of branches |
+| Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | 75,739 by sign-off's count |
+| Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline, 321.246 x 200.880 um (`die_area_um2` 64,532, goal passed); placement 4 of 4 |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,095 cells, targets check) |
+| Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (targets check, lanes[0].u_lane.accept_force_x[22]_reg) |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | **missed**: 38.4 ps at SS, 39.8 ps at FF (lanes[1].u_lane.accept_force_x[10]_reg and the seven others below the closure stage's clock buffer); sign-off's bar of 47.05 ps passed (clocks 16 of 16); signoff/pending |
+| Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | 56.9 ps at lanes[1].u_lane.accept_force_y[0]_reg/CLK (clocks 16 of 16) |
 | Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); the closure ECO left no new marker between nets; sign-off DRC failed at 9634aee (V1.M2.EN.2 31,417, M3.S.6 1,780, M2.S.6 202, M2.S.2 1), pending |
-| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (targets check at 9634aee) |
-| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | 20 of 20 items (sign-off at 9634aee) |
-| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | passed, 7 of 7 (sign-off at 9634aee; failed gds/wires at 5077eeb, mended in the stream) |
-| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 0 pins (electrical 13 of 13, sign-off at 9634aee) |
-| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | every pin (grid 7 of 7, sign-off at 9634aee) |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | ir 2 of 2 and power 4 of 4 passed (9634aee) |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at 9634aee): func setup +5.586 ps at SS, hold +0.440 ps at FF |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | not signed off: drc failed at 9634aee; every other group listed in the status passed, and routing had not ended when this was written (runs/full-10.rst) |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); the closure route left no new marker between nets; sign-off DRC passed, 3 of 3, in 139 of 693 windows, and in a second draw with `--seed 2` |
+| Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (targets check) |
+| Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | 20 of 20 items |
+| LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | passed, 7 of 7 |
+| Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 0 pins at every corner (worst 0.3198 ns at SS, _083506_/A) |
+| Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | every pin (grid 7 of 7) |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | 1.49% on VDD (10.4 mV), 1.36% on VSS (9.53 mV), 84.6 mW |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at 0104887): func setup +5.586 ps at SS, hold +0.440 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | SIGNOFF PASS, 28 passed, and the own checks passed (runs/full-10-signoff.txt) |
 
 ### Release 1.1 (deferred ECO) beside release 1.0
 
@@ -217,11 +209,12 @@ an unconnected supply), `signoff run --early` on the globally placed database,
 and the floorplan check. `.ci/run` in a clean clone at
 9b78b5e, with an empty HOME, passed in 16 minutes (950 s), and then also ran
 release 1.1's function group, which CI no longer runs. The CI run on a clean
-checkout of main at 5090201 passed in 23 minutes (1,360 s), and at f0b6aae
-in 12 minutes (701 s). Global placement is most of the time, and its length
-varies with the machine's other work (451 s in full-09, 729 s in full-08,
-1,283 s in full-10 beside other runs), so the 20-minute aim is not met in
-every run.
+checkout of main at 5090201 passed in 23 minutes (1,360 s), at f0b6aae
+in 12 minutes (701 s), and at 3e449b3 in 38 minutes (2,291 s). Global
+placement is most of the time, and its length varies with the machine's
+other work (451 s in full-09, 729 s in full-08, 1,283 s in full-10 beside
+other runs), so the 20-minute aim is not met in every run. The last CI run
+missed it, and its stage times are not on record.
 
 ## Tools
 
