@@ -467,9 +467,13 @@ What failed or went unchecked
 - The slot gate's long-net split (above) stays as it is.
 - The specification's 30 ps bound on the port registers' clock arrival is
   missed by lane 1's eight ``accept_force_x`` registers (38.4 ps at SS,
-  above). Mending it needs the clock tree's trim to keep port registers on
-  leaf nets, or a closure edit that moves them to a leaf net of the right
-  arrival, and a new closure, finish and sign-off run.
+  above). On the final database at SS, in a session of the flow's setup,
+  the buffer's input on ``clknet_2_1_0`` has 97.7 ps of slew (the
+  neighbouring leaf buffers' inputs 96 to 112 ps), so the buffer alone
+  takes 46.6 ps. Mending it needs a faster level-2 net at the west edge
+  (a copy of its driver for the west leaves), or the clock tree's trim to
+  keep port registers on leaf nets, and then a new closure, finish and
+  sign-off run.
 - The DRC misses of 9634aee were traced to the closure stage's
   extraction (above). The deck's windows are a sample, 139 of 693, so the
   other 554 windows were not checked in any run of this layout.
