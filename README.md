@@ -213,8 +213,10 @@ checkout of main at 5090201 passed in 23 minutes (1,360 s), at f0b6aae
 in 12 minutes (701 s), and at 3e449b3 in 38 minutes (2,291 s). Global
 placement is most of the time, and its length varies with the machine's
 other work (451 s in full-09, 729 s in full-08, 1,283 s in full-10 beside
-other runs), so the 20-minute aim is not met in every run. The last CI run
-missed it, and its stage times are not on record.
+other runs), so the 20-minute aim is not met in every run. `.ci/run` in a
+clean clone of 63ab840, with an empty HOME and no other run on the machine,
+passed in 36 minutes (2,179 s): synthesis 461 s, floorplan 224 s and global
+placement 1,243 s, beside the function checks (mutants ended at 429 s).
 
 ## Tools
 
