@@ -112,7 +112,20 @@ if {$step eq "report"} {
   set file [open $reports/5_3_closure_checks.txt w]
   puts $file "functional mode (router markers: new markers between nets left by the ECO's route)"
   routed_checks $file ""
+  # The clock network changes here last, so the stage holds the port
+  # registers of clk and cfg_clk to the specification's 30 ps of the mean
+  # arrival at SS and FF (section Clock tree), and fails when one lies
+  # further off.
+  set port_offset ""
+  stage_check $file "port register offset (ps)" {
+    lassign [port_register_worst [port_register_offsets 30.0] 30.0] port_offset figure
+    list [expr {$port_offset > 30.0 ? "missed" : "met"}] "$figure, limit 30"
+  }
+  check_summary $file
   close $file
+  if {$port_offset eq "" || $port_offset > 30.0} {
+    error "port register offset: missed or not run (reports/5_3_closure_checks.txt)"
+  }
   exit
 }
 

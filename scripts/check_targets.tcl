@@ -331,7 +331,22 @@ if {!$routed_nets} {
   }
 }
 
-# The port registers' clock arrival against the mean is the command's own
-# clocks item, so it is not judged here.
+# PORT REGISTER ARRIVAL
+# The port registers of clk and cfg_clk against the mean register arrival,
+# at SS and FF (scripts/checks_common.tcl), after the tree.
+group "port register arrival" {
+  if {!$tree_built} {
+    error "the clock tree is not built"
+  }
+  source $::env(FLOW_DIR)/backend_checks.tcl
+  set rows [port_register_offsets 30.0]
+  foreach row $rows {
+    lassign $row clock corner count far pin over
+    puts [format "  %s at %s: %d port registers, furthest %.1f ps from the mean (%s), %d over 30 ps" \
+      $clock [string toupper $corner] $count $far $pin $over]
+  }
+  lassign [port_register_worst $rows 30.0] worst figure
+  item "port register arrival" [expr {$worst <= 30.0}] "$figure, limit 30 ps"
+}
 
 finish

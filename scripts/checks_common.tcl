@@ -249,3 +249,79 @@ proc trace_chain {block index} {
   }
   return [dict create flops $flops inversions $inversions end $end problem $problem]
 }
+
+# PORT REGISTER ARRIVAL
+# The specification, section Clock tree: the port registers at the west,
+# east and south edges arrive within 30 ps of the mean clock arrival at the
+# registers. Needs the SDC read after the tree (it loads the clock arrival
+# procedures) and port_register_pins of flow/backend_checks.tcl. Returns a
+# list of {clock corner registers furthest pin over} for clk and cfg_clk at
+# SS and FF, the offset in ps; a clock, corner or port register that the
+# timer does not give is an error.
+proc port_register_offsets {limit} {
+  set ports {}
+  foreach name [port_register_pins] {
+    dict set ports $name 1
+  }
+  set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
+  set rows {}
+  foreach clock {clk cfg_clk} {
+    if {![dict exists $sinks $clock]} {
+      error "no register arrivals of $clock"
+    }
+    set pins [dict get $sinks $clock]
+    foreach corner {ss ff} {
+      set values {}
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} {
+          error "[get_full_name $pin] has no $corner arrival of $clock"
+        }
+        lappend values [expr {[dict get $corners $corner] * 1e12}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set count 0
+      set over 0
+      set far 0.0
+      set far_pin ""
+      dict for {pin corners} $pins {
+        if {![dict exists $ports [get_full_name $pin]]} continue
+        incr count
+        set offset [expr {abs([dict get $corners $corner] * 1e12 - $mean)}]
+        if {$offset > $limit} {
+          incr over
+        }
+        if {$offset >= $far} {
+          set far $offset
+          set far_pin [get_full_name $pin]
+        }
+      }
+      if {!$count} {
+        error "no port register of $clock"
+      }
+      lappend rows [list $clock $corner $count $far $far_pin $over]
+    }
+  }
+  return $rows
+}
+
+# The worst row of port_register_offsets, as {offset "figure"}; the figure
+# also counts the registers over the limit at each clock and corner.
+proc port_register_worst {rows limit} {
+  set worst 0.0
+  set figure ""
+  set overs {}
+  foreach row $rows {
+    lassign $row clock corner count far pin over
+    if {$over} {
+      lappend overs "$over of $clock at [string toupper $corner]"
+    }
+    if {$far >= $worst} {
+      set worst $far
+      set figure [format "%s at %s: %.1f ps (%s)" $clock [string toupper $corner] $far $pin]
+    }
+  }
+  if {![llength $overs]} {
+    set overs [list none]
+  }
+  return [list $worst [format "%s; over %.0f ps: %s" $figure $limit [join $overs ", "]]]
+}
