@@ -231,17 +231,93 @@ foreach inst [$block getInsts] {
 
 # CLOCK PIN SLEW
 # The specification bounds the slew at a register's clock pin at TT to
-# 60 ps; the flow times SS and FF only. On full-10's route the clock tree's
-# trim had hung lane 1's eight accept_force_x port registers straight on the
-# level-2 net clknet_2_1_0_lanes[1].u_lane.accept_clk, which also feeds ten
-# clock buffers over 110 um; sign-off read 88.8 ps at TT there and the flow
-# 96.5 ps at SS (TT/SS 0.92). Each clock net whose register clock pins read
-# more than 62 ps at SS (60 ps at TT with that ratio, and 3 ps to spare)
-# gets a BUFx8 leaf buffer at the centroid of those pins, which drives them
-# alone. The buffer delays them by its own delay less the RC that it takes
-# off, and the port register bound and the hold pass below judge the result.
+# 60 ps; the flow times SS and FF only. Each clock net whose register clock
+# pins read more than 62 ps at SS (60 ps at TT with the TT/SS ratio of 0.92
+# read on full-10's route, and 3 ps to spare) gets a BUFx8 leaf buffer at
+# the centroid of those pins, which drives them alone.
+#
+# The buffer adds its delay to those registers. The specification (section
+# Clock tree) holds the port registers within 30 ps of the mean register
+# arrival, so a buffer that drives port registers takes its input from the
+# net of their clock branch that brings them nearest the mean at SS and FF:
+# the slow net itself, or any other net of a tree buffer (never of a clock
+# gate or a delay cell) with a load pin within 20 um of the new buffer. A
+# candidate's figure at each corner is the extracted arrival at that load
+# pin plus the delay of the branch's leaf buffer nearest the new one (from
+# its input to the mean arrival at its registers), less the mean. The new
+# pin is not in the extracted parasitics, so this session times it at its
+# driver's output; the report step's port register check judges the
+# routed result.
 set clock_slew_ss 62.0
+set tap_reach 20.0
+proc clock_arrival_ps {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk $corner]} {
+    error "[get_full_name $pin] has no $corner arrival of clk"
+  }
+  return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+# The branch's leaf buffer nearest x y: {name delay_ss delay_ff distance}.
+proc leaf_buffer_delay {domain x y} {
+  set best {}
+  set best_distance 1e30
+  foreach entry [clock_tree_nets] {
+    lassign $entry net net_domain
+    if {$net_domain ne $domain} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set registers {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend registers $iterm
+    }
+    if {!$leaf || ![llength $registers]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double([$::block getDbUnitsPerMicron])}]
+    if {$distance >= $best_distance} continue
+    set input [get_pins [[$inst findITerm A] getName]]
+    set delays {}
+    foreach corner {ss ff} {
+      set sum 0.0
+      foreach iterm $registers {
+        set sum [expr {$sum + [clock_arrival_ps [get_pins [$iterm getName]] $corner]}]
+      }
+      lappend delays [expr {$sum / [llength $registers] - [clock_arrival_ps $input $corner]}]
+    }
+    set best [list [$inst getName] {*}$delays $distance]
+    set best_distance $distance
+  }
+  if {![llength $best]} {
+    error "no leaf buffer in the clock branch of $domain"
+  }
+  return $best
+}
 if {$step eq "func"} {
+  set port_pins {}
+  foreach name [port_register_pins] {
+    dict set port_pins $name 1
+  }
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner {ss ff} {
+    set values {}
+    dict for {pin corners} $latencies {
+      lappend values [dict get $corners $corner]
+    }
+    set mean($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+  }
+  set domains {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net domain
+    dict set domains [$net getName] $domain
+  }
   set clock_splits 0
   set slow {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -254,6 +330,8 @@ if {$step eq "func"} {
     set sum_x 0.0
     set sum_y 0.0
     set names {}
+    set slow_names {}
+    set ports {}
     set worst 0.0
     foreach item $pins {
       lassign $item pin slew
@@ -261,18 +339,75 @@ if {$step eq "func"} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend names $pin
+      dict set slow_names [get_full_name $pin] 1
+      if {[dict exists $port_pins [get_full_name $pin]]} {
+        lappend ports $pin
+      }
       set worst [expr {max($worst, $slew)}]
     }
     set x [expr {$sum_x / [llength $names]}]
     set y [expr {$sum_y / [llength $names]}]
     set dbnet [sta::sta_to_db_net [get_nets $net_name]]
+    set tap $dbnet
+    if {[llength $ports]} {
+      if {![dict exists $domains [$dbnet getName]]} {
+        error "clock net $net_name with port registers is not in the clk tree"
+      }
+      set domain [dict get $domains [$dbnet getName]]
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [leaf_buffer_delay $domain [expr {$x * $dbu}] [expr {$y * $dbu}]] leaf delay(ss) delay(ff) leaf_distance
+      puts [format "clock pin slew: net %s drives %d port registers; leaf buffer %s, %.1f um away, takes %.1f ps at SS and %.1f ps at FF" \
+        $net_name [llength $ports] $leaf $leaf_distance $delay(ss) $delay(ff)]
+      set best_error 1e30
+      foreach entry [clock_tree_nets] {
+        lassign $entry net net_domain
+        if {$net_domain ne $domain} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        # The candidate's load pin nearest the new buffer, the slow pins
+        # that leave it aside.
+        set near ""
+        set near_distance 1e30
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set pin [get_pins [$iterm getName]]
+          if {[dict exists $slow_names [get_full_name $pin]]} continue
+          lassign [pin_xy $pin] px py
+          set distance [expr {abs($px - $x) + abs($py - $y)}]
+          if {$distance < $near_distance} {
+            set near $pin
+            set near_distance $distance
+          }
+        }
+        if {$near eq "" || ($net ne $dbnet && $near_distance > $tap_reach)} continue
+        set offsets {}
+        foreach corner {ss ff} {
+          lappend offsets [expr {[clock_arrival_ps $near $corner] + $delay($corner) - $mean($corner)}]
+        }
+        set error [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
+        puts [format "  tap %s at %s (%.1f um): port registers %+.1f ps at SS, %+.1f ps at FF" \
+          [$net getName] [get_full_name $near] $near_distance {*}$offsets]
+        if {$error < $best_error} {
+          set tap $net
+          set best_error $error
+        }
+      }
+      puts [format "  tap chosen: %s, port registers up to %.1f ps from the mean" [$tap getName] $best_error]
+    }
     $dbnet setDoNotTouch 0
     incr clock_splits
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins $names \
       -location [list $x $y] -buffer_name closure_clock_$clock_splits \
       -net_name closure_clock_$clock_splits
-    puts [format "clock pin slew: net %s, %d register clock pins over %.1f ps at SS (worst %.1f) to closure_clock_%d at (%.1f, %.1f)" \
-      $net_name [llength $names] $clock_slew_ss $worst $clock_splits $x $y]
+    set buffer [[sta::sta_to_db_pin [lindex $names 0]] getNet]
+    set buffer [[$buffer getFirstOutput] getInst]
+    if {$tap ne $dbnet} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $tap
+    }
+    puts [format "clock pin slew: net %s, %d register clock pins over %.1f ps at SS (worst %.1f), %d port registers, to %s at (%.1f, %.1f) on %s" \
+      $net_name [llength $names] $clock_slew_ss $worst [llength $ports] [$buffer getName] $x $y [$tap getName]]
   }
   puts "clock pin slew: $clock_splits nets split"
 }
