@@ -74,27 +74,55 @@ eco: route
 export ECO_ROUTE_ROUNDS ?= 5
 export ECO_ROUTE_BUDGET ?= 2400
 CLOSURE := $(RESULTS)/closure
-.PHONY: closure
+CLOSURE_INPUTS := $(CONSTRAINTS) constraints/shift.sdc \
+  $(BACKEND_SCRIPTS) $(RVT) scripts/checks_common.tcl flow/split.tcl flow/closure.tcl \
+  flow/eco_route.tcl scripts/eco_blocking_nets.py scripts/eco_hold_wires.py \
+  scripts/eco_splice_wires.py scripts/eco_route_round.py
+# $(call closure_sessions,FOLDER,REPORTS): the closure's sessions on
+# FOLDER/eco/5_route.odb and its parasitics, writing FOLDER/closure.
+closure_sessions = CLOSURE_STEP=func RESULTS=$(1) REPORTS=$(2) $(OPENROAD) flow/closure.tcl \
+  && CLOSURE_STEP=shift RESULTS=$(1) REPORTS=$(2) SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
+     $(OPENROAD) flow/closure.tcl \
+  && if [ -s $(1)/closure/nets.txt ]; then \
+       RESULTS=$(1) REPORTS=$(2) ECO_FOLDER=$(1)/closure ECO_STEP=rounds $(OPENROAD) flow/eco_route.tcl \
+       && cp $(1)/closure/eco_routed.odb $(1)/closure/routed.odb \
+       && cp $(1)/closure/markers_left.txt $(2)/5_3_closure_markers.txt; \
+     else cp $(1)/closure/patched.odb $(1)/closure/routed.odb; fi \
+  && CLOSURE_STEP=report RESULTS=$(1) REPORTS=$(2) $(OPENROAD) flow/closure.tcl
+.PHONY: closure closure_2
 
 closure: eco
 	@$(STAGE) 5_3_closure $(CLOSURE)/5_route.odb \
 	  "$(DETAIL_SETTINGS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_BUDGET)" \
-	  $(RESULTS)/eco/5_route.odb $(RESULTS)/eco/5_route.spef $(CONSTRAINTS) constraints/shift.sdc \
-	  $(BACKEND_SCRIPTS) $(RVT) scripts/checks_common.tcl flow/split.tcl flow/closure.tcl \
-	  flow/eco_route.tcl scripts/eco_blocking_nets.py scripts/eco_hold_wires.py \
-	  scripts/eco_splice_wires.py scripts/eco_route_round.py \
-	  -- sh -c "CLOSURE_STEP=func $(OPENROAD) flow/closure.tcl \
-	    && CLOSURE_STEP=shift SHIFT_SDC=$(CURDIR)/constraints/shift.sdc $(OPENROAD) flow/closure.tcl \
-	    && if [ -s $(CLOSURE)/nets.txt ]; then \
-	         ECO_FOLDER=$(CLOSURE) ECO_STEP=rounds $(OPENROAD) flow/eco_route.tcl \
-	         && cp $(CLOSURE)/eco_routed.odb $(CLOSURE)/routed.odb \
-	         && cp $(CLOSURE)/markers_left.txt $(REPORTS)/5_3_closure_markers.txt; \
-	       else cp $(CLOSURE)/patched.odb $(CLOSURE)/routed.odb; fi \
-	    && CLOSURE_STEP=report $(OPENROAD) flow/closure.tcl"
+	  $(RESULTS)/eco/5_route.odb $(RESULTS)/eco/5_route.spef $(CLOSURE_INPUTS) \
+	  -- sh -c "$(call closure_sessions,$(RESULTS),$(REPORTS))"
 
-finish: closure
+# SECOND CLOSURE PASS
+# The closure's sessions once more, on the closure's routed database and
+# its extraction, in a folder of their own. A net that gains a pin in the
+# closure is routed again as a whole, and the clock tap of a port register
+# buffer (flow/closure.tcl, CLOCK PIN SLEW) is a long tree net: rerouted,
+# lane 1's level-1 accept net delayed its branch by 6 to 8 ps at FF, and
+# four accept_record registers missed hold by up to 5.5 ps, which the
+# first pass, timing that net without its wires, could not see. The second
+# pass times the routed tap and mends what it finds.
+CLOSURE_2 := $(RESULTS)/closure-2
+closure_2: closure
+	@$(STAGE) 5_4_closure $(CLOSURE_2)/closure/5_route.odb \
+	  "$(DETAIL_SETTINGS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_BUDGET)" \
+	  $(CLOSURE)/5_route.odb $(CLOSURE)/routed.spef $(CLOSURE_INPUTS) \
+	  -- sh -c "rm -rf $(CLOSURE_2) && mkdir -p $(CLOSURE_2)/eco $(CLOSURE_2)/reports \
+	    && cp $(CLOSURE)/5_route.odb $(CLOSURE_2)/eco/5_route.odb \
+	    && cp $(CLOSURE)/routed.spef $(CLOSURE_2)/eco/5_route.spef \
+	    && $(call closure_sessions,$(CLOSURE_2),$(CLOSURE_2)/reports) \
+	    && for name in timing checks markers; do \
+	         if [ -f $(CLOSURE_2)/reports/5_3_closure_\$$name.txt ]; then \
+	           cp $(CLOSURE_2)/reports/5_3_closure_\$$name.txt $(REPORTS)/5_4_closure_\$$name.txt; fi; \
+	       done"
+
+finish: closure_2
 	@$(STAGE) 6_final $(RESULTS)/6_final.gds "$(BACKEND_SETTINGS)" \
-	  $(CLOSURE)/5_route.odb $(CONSTRAINTS) $(SETUP) $(RVT) flow/finish.tcl flow/stream.py \
+	  $(CLOSURE_2)/closure/5_route.odb $(CONSTRAINTS) $(SETUP) $(RVT) flow/finish.tcl flow/stream.py \
 	  -- sh -c "$(OPENROAD) flow/finish.tcl && $(STREAM)"
 
 # The views folder is emptied first, so that no view of an earlier run passes

@@ -1,4 +1,4 @@
-set checkpoint $::env(RESULTS)/closure/5_route.odb
+set checkpoint $::env(RESULTS)/closure-2/closure/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
