@@ -3,6 +3,26 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
 
+# NET NAMES
+# A SPEF node "name:index" is read as a pin of the instance called name
+# when one exists, so a net that shares its name with an instance loses its
+# inner nodes in every reader of the parasitics. Each session of the closure
+# numbers its new names afresh, and full-11's second pass named its 12
+# nets as the first pass had named its delay cells. Such a net takes the
+# suffix _net; wires and connections stay.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    error "net $name shares its name with an instance, and $new is taken"
+  }
+  $net rename $new
+  incr renamed
+}
+puts "net names: $renamed nets that shared their name with an instance renamed"
+
 # FILL
 # The halo blockages beside the SRAMs kept logic out during placement. They
 # go now, because their rows must be filled as well.
