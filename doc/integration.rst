@@ -23,18 +23,19 @@ at 0a036f4 on it) and were not measured again on full-08.
 
 The status hold (767176d) changed the RTL after release 1.0. A transfer
 that a core reset interrupts now leaves the ring's status copy with the
-whole status from before the reset. Its layout is run full-10, whose views
-(stages to the route at 6cc7130, the flow's ECO at 5077eeb, the closure
-stage at 0104887) are the hand-off of this RTL. Sign-off at dbe49fc passed
-every check: setup +3.25 ps at SS, hold +0.44 ps at FF, no pin over the
-320 ps slew limit, DRC, LVS, routing, clocks, the grid and IR drop
-(runs/full-10.rst). Lane 1's eight ``accept_force_x`` registers arrive
-38.4 ps after the mean ``clk`` arrival at SS, which passes sign-off's port
-skew bar but misses the specification's 30 ps. The port paths' slack is
-timed with their actual arrival and passed.
-The figures below are release 1.0's unless they name full-10, and those
+whole status from before the reset. Its layout is run full-11, whose views
+(full-10's stages to the route at 6cc7130 and the flow's ECO at 5077eeb,
+the closure stage at 1ce7e53, its second pass at 4d5af1f, finish and views
+at a6c7863) are the hand-off of this RTL. Sign-off at a6c7863 passed every
+check: setup +3.42 ps at SS, hold +0.55 ps at FF, no pin over the 320 ps
+slew limit, DRC, LVS, routing, clocks, the grid and IR drop
+(runs/full-11.rst). Every port register of ``clk`` and ``cfg_clk`` lies
+within the specification's 30 ps of the mean register arrival at SS and
+FF; the furthest is ``pos_y[16]_reg``, 23.1 ps after the mean ``clk``
+arrival at SS, and the port budgets below count from that mean.
+The figures below are release 1.0's unless they name full-11, and those
 that follow the placement (chain lengths, clock arrivals, timing) differ on
-full-10's views; read them from the views themselves.
+full-11's views; read them from the views themselves.
 
 The outline, the pins, the supply straps and the M7 bands are made by the
 floorplan stage, and no later stage moves them. In full-07 the floorplan has

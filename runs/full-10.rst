@@ -473,7 +473,8 @@ What failed or went unchecked
   takes 46.6 ps. Mending it needs a faster level-2 net at the west edge
   (a copy of its driver for the west leaves), or the clock tree's trim to
   keep port registers on leaf nets, and then a new closure, finish and
-  sign-off run.
+  sign-off run. Run full-11 (runs/full-11.rst) mends it in the closure
+  stage.
 - The DRC misses of 9634aee were traced to the closure stage's
   extraction (above). The deck's windows are a sample, 139 of 693, so the
   other 554 windows were not checked in any run of this layout.

@@ -505,3 +505,12 @@ overflow. Figures that use the SRAM's typical-only model are estimates.
      - 0
      - 0 router markers; sign-off DRC passed (139 of 693 windows, and a second draw of 139 with --seed 2); routing passed
      - 36,106 (final)
+   * - :doc:`full-11 <full-11>`
+     - full-10's stages to the flow's ECO; closure at 1ce7e53; second closure pass at 4d5af1f; finish, views and sign-off at a6c7863
+     - targets check fails on full-10's final database (port register 39.8 ps at FF); closure puts lane 1's port register buffer on the level-1 net (port registers within 23.1 ps) but hold -5.5 ps; second closure pass (12 delay cells, 45 nets): hold +0.6 ps; views read-back failed on net names shared with instances, renamed in finish; sign-off at a6c7863: SIGNOFF PASS, signoff/pending empty
+     - +5.62 (flow extraction); +3.42 sign-off at SS
+     - 0
+     - +0.55 at FF (flow extraction and sign-off)
+     - 0
+     - 0 router markers; no new marker between nets; sign-off DRC passed (139 of 693 windows); routing passed
+     - 36,107 (final)

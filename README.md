@@ -9,13 +9,12 @@ thermostat. It is one flat ASAP7 macro, `neptunite_int`, on a 941 ps core clock
 (1.0625 GHz at SS, 0.63 V, 100 C), with eight `fakeram7_256x256` SRAMs as two
 buffers of four banks.
 
-![Routed layout](runs/full-10.png)
+![Routed layout](runs/full-11.png)
 
-The final block of run full-10 (the status hold's layout, runs/full-10.rst:
-stages to the route from an empty build folder at 767176d to 6cc7130, the
-flow's ECO at 5077eeb and the closure ECO at 0104887): the port register strip at the
-west edge, macro group L, the lanes, macro group R and the migration strip
-at the east edge.
+The final block of run full-11 (runs/full-11.rst: full-10's stages to the
+flow's ECO, the closure stage at 1ce7e53 and its second pass at 4d5af1f):
+the port register strip at the west edge, macro group L, the lanes, macro
+group R and the migration strip at the east edge.
 
 The documents in `doc/` hold the Neptunite-INT specification, the
 Neptunite-INT interface (ports, registers and the ordering rules that
@@ -23,14 +22,17 @@ verification works from) and the design review of the plan.
 
 ## Status
 
-The design at dbe49fc is signed off. `make signoff THREADS=8
-ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` on run full-10's stages gave
-SIGNOFF PASS (28 checks passed, runs/full-10-signoff.txt), and the own
-checks (scan_shift, reset_x, check_floorplan, check_targets) passed. One
-bound of the specification that sign-off does not hold is missed and stands
-in signoff/pending: lane 1's eight `accept_force_x` port registers arrive
-38.4 ps after the mean `clk` arrival at SS, against 30 ps. Sign-off's own
-port skew bar (47.05 ps) and the port paths' slack passed.
+The design at a6c7863 is signed off. `make signoff THREADS=8
+ROUTE_THREADS=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on run full-11's
+stages gave SIGNOFF PASS (28 checks passed, runs/full-11-signoff.txt), and
+the own checks (scan_shift, reset_x, check_floorplan, check_targets)
+passed. signoff/pending is empty: every bound of the specification in the
+table below is met, the port registers' clock arrival included (furthest
+`pos_y[16]_reg`, 23.1 ps from the mean `clk` arrival at SS, against
+30 ps). The clock tree's trim can still leave port registers on a net
+whose clock pin slew the closure stage repairs; a mend of the trim was
+tried but is not on main, because it changes the layout from the tree on
+(runs/full-11.rst).
 
 Release 1.0 (482d546) was signed off, but its ring could copy the core's
 status while a core reset changed it, so a read after a core reset that
@@ -41,15 +43,22 @@ until the ring has answered it or has seen the core go down. The bench run
 `status_reset` fails on the 1.0 RTL (22 of 72 core resets read the reset
 values) and passes on this one.
 
-The RTL change needed a new layout, run full-10 (runs/full-10.rst): the
-stages to the detailed route from an empty build folder (767176d, with the
-clock tree fixes b6819ad and 6cc7130; 0 router markers), the flow's ECO
-(5077eeb) and the closure stage (0104887). The closure stage mends what the
-ECO leaves on the routed database: 32 L to SL swaps on port paths, 3 leaf
-buffers for register clock pins over the slew bound, one slew split and
-14 delay cells, with their 88 nets routed against the held rest of the
-route. The finish stage's extraction reads setup +5.59 ps and hold
-+0.44 ps, and sign-off reads +3.25 ps at SS and +0.44 ps at FF.
+The RTL change needed a new layout. Run full-10 (runs/full-10.rst) built
+the stages to the detailed route from an empty build folder (767176d, with
+the clock tree fixes b6819ad and 6cc7130; 0 router markers) and the flow's
+ECO (5077eeb); its closure left lane 1's eight `accept_force_x` port
+registers 38.4 ps after the mean. Run full-11 (runs/full-11.rst) keeps
+full-10's stages to the flow's ECO and runs the closure stage (1ce7e53),
+its second pass (4d5af1f) and the finish stage (a6c7863) again. The
+closure stage mends what the ECO leaves on the routed database: 32 L to SL
+swaps on port paths, 3 leaf buffers for register clock pins over the slew
+bound (the one that drives the eight port registers takes its clock from
+the level-1 net above, which brings them within 11 ps of the mean), one
+slew split and 15 delay cells, with 95 nets routed against the held rest
+of the route. The second pass times that route and adds 12 delay cells for
+the hold that the rerouted level-1 net took away (45 nets routed). The
+finish stage's extraction reads setup +5.62 ps and hold +0.55 ps, and
+sign-off reads +3.42 ps at SS and +0.55 ps at FF.
 
 Release 1.1, the `ATOM_COUNT` register (0x44) made as a gate-level ECO on
 the routed 1.0 database, is deferred and not signed off (runs/eco-07.rst:
@@ -73,11 +82,11 @@ Release 1.0 is commit 482d546. It holds the frozen RTL of a90eed9, the
 flow that made full-08, and signoff/pending empty; `make` at that commit
 rebuilds every view of it, and `make signoff` at it gave SIGNOFF PASS
 (runs/full-08.rst). Its figures are those of the table below, whose last
-column gives full-10's from the sign-off run at dbe49fc unless it names
-another commit.
+column gives full-11's from the sign-off run at a6c7863 unless it names
+another commit or run.
 
 LANES is 2. A lane is about 20,600 cells in the closed netlist and the
-shared units about 30,000 (doc/specification.rst, section Size), so one
+shared units about 30,000 (the Neptunite-INT specification, section Size), so one
 lane would come nearer the planned 50,000 cells, but the specification's
 step of 640 atoms in 330 cycles needs two lanes.
 
@@ -92,10 +101,10 @@ run `status_reset` as its reason.
 
 ## Targets and measured results
 
-| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-10, this RTL (sign-off at dbe49fc) |
+| Target (the specification's) | Limit | Release 1.0 (measured) | Commit, run | full-11, this RTL (sign-off at a6c7863) |
 |---|---|---|---|---|
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | +3.25 ps at SS (mig_in_data[147] to u_migration_in.port_record[147]_reg/D), slack 36 of 36 in both modes at SS, TT and FF; +5.59 ps on the flow's extraction |
-| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | +0.44 ps at FF (u_migration_in.entries[384]_reg to u_write_crossbar.staged_record[595]_reg/D), the same on the flow's extraction; TT +7.8 ps and SS +8.0 ps |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | 0 ps | +3.0 ps (passed at every corner and mode), lanes[1] energy term | 5090201, run full-08, `make signoff` | +3.42 ps at SS (mig_in_data[147] to u_migration_in.port_record[147]_reg/D), slack 36 of 36 in both modes at SS, TT and FF; +5.62 ps on the flow's extraction |
+| Hold at FF, 8 ps uncertainty | 0 ps | +0.001 ps (lanes[1].u_lane.accept_carry[80]_reg/D), with a `BUFx4_ASAP7_75t_L` driving every input and clock; TT +3.1 ps and SS +5.9 ps | 5090201, run full-08, `make signoff` | +0.55 ps at FF (lanes[1].u_lane.drift_record[82]_reg to claim_record[287]_reg/SI), the same on the flow's extraction; TT +7.8 ps and SS +8.0 ps |
 | Step of 640 atoms, 10 per cell (`bench_step_cycles`) | 330 cycles | 328 cycles | 5090201, run full-08, `make signoff` | 328 cycles (bench 14 of 14) |
 | Latency without stalls (`bench_latency_max`) | 9 cycles | 7 cycles over 2,325 unstalled beats (`bench_latency_beats`); gate-level runs on the synthesized and final netlists passed | 5090201, run full-08, `make signoff` | 7 cycles over 2,325 unstalled beats; gatesim 20 of 20 |
 | Gap from `energy_sum` to the first force beat | none (thermostat 100) | 97 cycles | 5090201, run full-08, `make signoff` | 97 cycles |
@@ -103,20 +112,20 @@ run `status_reset` as its reason.
 | Coverage, lines and branches | 90% | 99.9% of lines, 99.3% of branches | 5090201, run full-08, `make signoff` | 99.9% of lines, 99.3% of branches |
 | Synthesized cells | 150,000 (1.5 x 100,000) | 75,589 by sign-off's count (75,597 by the flow's) | 5090201, run full-08, `make signoff` | 75,739 by sign-off's count |
 | Outline | width 1.6 x height at 52% | 321.246 x 200.880 um, ratio 1.599, 52.0%, frozen (`die_area_um2` 64,532, goal passed) | 5090201, run full-08, `make signoff` | the frozen outline, 321.246 x 200.880 um (`die_area_um2` 64,532, goal passed); placement 4 of 4 |
-| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,095 cells, targets check) |
+| SLVT share of cells | 35% | 9.8% after routing | 5090201, run full-08 (route stage check) | 9.8% in the final database (9,166 of 93,108 cells, targets check) |
 | Lane register fanout after routing | 32 sink pins | 18 (route stage check and runs/acceptance-full-08.txt) | 5090201, run full-08 | 18 (targets check, lanes[0].u_lane.accept_force_x[22]_reg) |
-| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | **missed**: 38.4 ps at SS, 39.8 ps at FF (lanes[1].u_lane.accept_force_x[10]_reg and the seven others below the closure stage's clock buffer); sign-off's bar of 47.05 ps passed (clocks 16 of 16); signoff/pending |
+| Port registers within 30 ps of the mean clock arrival | 30 ps | 26.6 ps after routing (route stage check); sign-off 26.6 ps at SS against 47.05 ps, clocks 16 of 16 | 5090201, run full-08, `make signoff` | 23.1 ps at SS, 21.7 ps at FF (pos_y[16]_reg; targets check and both closure passes); cfg_clk 6.2 ps; sign-off 23.1 ps at SS against its bar of 47.05 ps (clocks 16 of 16). full-10 (dbe49fc) missed it at 38.4 ps |
 | Clock-pin slew at TT | 60 ps | within the bar (clocks 16 of 16 passed) | 5090201, run full-08, `make signoff` | 56.9 ps at lanes[1].u_lane.accept_force_y[0]_reg/CLK (clocks 16 of 16) |
 | Global route overflow | none | 0 | 5090201, run full-08 | 0 (6cc7130) |
-| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); the closure route left no new marker between nets; sign-off DRC passed, 3 of 3, in 139 of 693 windows, and in a second draw with `--seed 2` |
+| DRC after detailed routing | clean | 0 router markers; the sign-off deck passed (3 of 3) | 5090201, run full-08, `make signoff` | 0 router markers (6cc7130); neither closure pass left a new marker between nets; sign-off DRC passed, 3 of 3, in 139 of 693 windows |
 | Signal wires in the reserved M7 bands | none | 0 in 33 bands (route stage check and targets check) | 5090201, run full-08, `make signoff` | 0 in 33 bands (targets check) |
 | Gate-level simulation (sign-off) | every bench run | 18 of 18 items | 5090201, run full-08, `make signoff` | 20 of 20 items |
 | LVS | clean | passed, 7 of 7 (metal and vias traced to the cells' pins; the kit has no device deck) | 5090201, run full-08, `make signoff` | passed, 7 of 7 |
 | Slew at 0.32 ns | none over | 0 pins at every corner (worst 0.312 ns at SS, u_write_crossbar.staging[2].u_staging_gate.u_icg_clone_8/SE) | 5090201, run full-08, `make signoff` | 0 pins at every corner (worst 0.3198 ns at SS, _083506_/A) |
 | Supply pins tied | every cell | every pin (grid check 7 of 7) | 5090201, run full-08, `make signoff` | every pin (grid 7 of 7) |
-| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | 1.49% on VDD (10.4 mV), 1.36% on VSS (9.53 mV), 84.6 mW |
-| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at 0104887): func setup +5.586 ps at SS, hold +0.440 ps at FF |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | SIGNOFF PASS, 28 passed, and the own checks passed (runs/full-10-signoff.txt) |
+| Static IR drop per rail | 3% | 1.54% on VDD (10.8 mV), 1.27% on VSS (8.89 mV), 83.8 mW | 5090201, run full-08, `make signoff` | 1.50% on VDD (10.5 mV), 1.40% on VSS (9.78 mV), 84.6 mW |
+| Hand-off views read back | within 1 ps of the flow | func and shift setup and hold at SS and FF equal to 0.001 ps | 5090201, run full-08 (views stage) | the six read-back checks passed (views stage at a6c7863): func setup +5.618 ps at SS, hold +0.551 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (runs/full-08-release-signoff.txt); at 5090201 the same checks failed only on two stale pending rows | 482d546 on full-08's stages, `make signoff` | SIGNOFF PASS, 28 passed, and the own checks passed (runs/full-11-signoff.txt) |
 
 ### Release 1.1 (deferred ECO) beside release 1.0
 
@@ -183,7 +192,13 @@ clock pins over 62 ps at SS, slew splits, and delay cells at hold endpoints
 under 0.5 ps (5 ps on port paths). Only the new cells are placed, and the
 nets that they change are routed with every other net held as fixed wiring,
 in rounds until the whole-die check finds no new marker between nets
-(`ECO_ROUTE_ROUNDS`, 5; `ECO_ROUTE_BUDGET`, 2,400 s a route). From the ECO
+(`ECO_ROUTE_ROUNDS`, 5; `ECO_ROUTE_BUDGET`, 2,400 s a route). A leaf
+buffer that drives port registers takes its clock from the net of their
+branch that brings them nearest the mean arrival, and the stage fails when
+a port register of `clk` or `cfg_clk` lies over 30 ps from the mean at SS
+or FF. A second closure pass (`make closure_2`, stage 5_4_closure) runs the
+same sessions on the closure's routed database and its extraction, and so
+mends the hold that the closure's own reroutes shift. From the ECO
 on, each session reads the SDC after the parasitics, so that the port
 budgets count from the register that sign-off picks. `make ECO_ROUTE=1`
 still lets the flow's ECO run its older routed repair, a whole-die
@@ -216,7 +231,9 @@ other work (451 s in full-09, 729 s in full-08, 1,283 s in full-10 beside
 other runs), so the 20-minute aim is not met in every run. `.ci/run` in a
 clean clone of 63ab840, with an empty HOME and no other run on the machine,
 passed in 36 minutes (2,179 s): synthesis 461 s, floorplan 224 s and global
-placement 1,243 s, beside the function checks (mutants ended at 429 s).
+placement 1,243 s, beside the function checks (mutants ended at 429 s). The
+CI run on a clean checkout of main at 7863750 passed in 36 minutes
+(2,173 s).
 
 ## Tools
 
